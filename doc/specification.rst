@@ -10,10 +10,10 @@ the LDPC decoder, in reverse order within each window. It is one flat ASAP7
 hard macro for an L-shaped slot, clocked at 900 MHz (1,111 ps), so its
 throughput of two bits a cycle covers the 1.8 Gb/s peak channel rate.
 
-The port and register tables, and the outcome wherever two requests meet, are
-in the interface description (``doc/interface.rst``). This document gives the
-function bit for bit, the schedule, the timing rules and the physical plan.
-The Python model in ``model/`` follows this document, not the RTL.
+This document is the block's plan as well as its specification. The port and
+register tables, and the outcome wherever two requests meet, are in the
+interface description ("TDMR soft detector interface"). The Python model in
+``model/`` follows this document, not the RTL.
 
 Notation
 --------
@@ -277,7 +277,7 @@ total overhead                                       18
 ===================================================  ======
 
 so the latency is at most 273 cycles. For a sector whose own input has no
-gaps the bound is 275 cycles (the specification's ceiling is 280),
+gaps the bound is 275 cycles, against the ceiling of 280 cycles,
 whatever comes before or after it. With gaps the bound becomes
 ``275 + G``, where ``G`` counts the cycles without an accepted pair of the
 sector from the pair's arrival to the arrival of the last pair of the next
@@ -291,9 +291,11 @@ Neighbor alignment
 Neighbor beats are written into a delay line of 256 beats in one 128x64
 two-port SRAM, two beats of 24 bits to a word, on every ``nbr_valid`` while
 ``RUN`` is 1. ``nbr_start`` marks a sector's reference beat. Markers wait in
-a queue of four, in order; each sector takes the oldest when it opens. The
-queue is emptied by a core reset and while ``RUN`` is 0; a marker that finds
-the queue full is dropped and sets ``NBR_ERROR``.
+a queue of four, in order, and each sector takes the oldest when it opens. A
+marker on ``nbr_*`` in the same cycle as a sector's first pair on ``smp_*`` is
+queued first, so that sector can take it. The queue is emptied by a core
+reset and while ``RUN`` is 0. A marker that finds the queue full is dropped
+and sets ``NBR_ERROR``.
 
 Pair ``j`` of a sector uses beat ``i = NBR_OFFSET + j`` counted from the
 sector's marked beat, which is beat 0. Its lead is::
@@ -429,3 +431,307 @@ register) and the registered branch metrics in ``X + 1``, and its register
 holds the metrics after the step in ``X + 2``. The backward recursion's first
 step over a window that is not a sector's last loads the warm-up's register,
 which holds the warm-up's result in exactly that cycle.
+
+Sizes and margins
+-----------------
+
+Throughput
+~~~~~~~~~~
+
+Every unit handles one pair a cycle, so the detector takes two bits a cycle.
+At 900 MHz that is 1.8 Gb/s, exactly the channel's peak rate. The streams have
+no ready signal. A gap in the input only delays the write jobs, and a read job
+always runs at full rate.
+
+State metrics
+~~~~~~~~~~~~~
+
+Take two states ``s1`` and ``s2`` at the same step. The best path into ``s1``
+passed some state ``u`` two steps (four bits) earlier, and spent at least the
+metric of its first bit after ``u``. A path into ``s2`` can leave ``u`` with
+the same first bit and then take the three bits that name ``s2``, each at a
+metric of at most 255. So ``A(s2) <= A(s1) + 765``, and the spread of the
+state metrics never exceeds 765 in any recursion. An 11-bit modulo difference
+is exact up to ±1,023, which covers it. A candidate difference adds the
+difference of two radix-4 branch metrics, at most 510 either way, so it
+reaches ±1,275 and needs 12 bits.
+
+Memories
+~~~~~~~~
+
+A window holds its branch-metric SRAM and its forward-metric slot from its
+first write in slot ``n`` to the backward job's last read in slot ``n + 3``.
+Four windows are therefore live at once, and each store has four places.
+
+=====================  ==========================  ======================================  ===========
+store                  one window                  macros                                  area (um2)
+=====================  ==========================  ======================================  ===========
+branch metrics         64 words of 256 bits        four ``fakeram7_64x256``,                     6,224
+                       (32 metrics of 8 bits)      33.25 x 46.8 um, one window each
+forward metrics        64 words of 64 bits         two ``fakeregfile_128x64``,                     562
+                       (8 states of 8 bits)        8.36 x 33.6 um, two slots each
+neighbor delay line    (not per window)            one ``fakeregfile_128x64``, 256 beats           281
+                                                   of 24 bits, two to a word
+total                                              seven macros                                  7,067
+=====================  ==========================  ======================================  ===========
+
+The margins given under "Memory margins" are tightest with no gaps. Window ``n
++ 4`` then writes address 0 of the branch-metric SRAM one cycle after the
+backward job over window ``n`` has read it, and writes its first forward
+metric three cycles after that read. Gaps only move the writes later.
+
+The delay line holds 256 beats, which at one beat a cycle is 256 cycles of
+lead. The lead window of 2 to 253 beats takes a few beats off each end, so
+that a read stays at least one word clear of the word being written, both at
+the newest end and where the oldest word is about to be replaced.
+
+Schedule latency
+~~~~~~~~~~~~~~~~
+
+With no gaps, pair 0 of window ``n`` is written in ``C_n - 63`` and read again
+by the backward job in ``C_{n+1} + 128 = C_n + 192``. That is 255 cycles:
+three slots of 64 cycles, then 63 steps back down the window. Pair ``j`` is
+read after ``255 - 2j`` cycles, so pair 0 sets the latency. The pipeline
+outside the loops adds 18 cycles (see "Latency"), which gives 273.
+
+Recursion loop timing
+---------------------
+
+The recursions set the clock. Each does one radix-4 step a cycle, and the
+latency ceiling leaves no room to pipeline the loop. The four predecessors of
+a state share their newest bit, so the eight states fall into two groups of
+four that feed the same four successors. The loop compares before it adds: it
+forms the six modulo differences of the state metrics within each group (12
+subtractors in all), adds the branch-metric differences that the stage before
+the loop has formed, and takes the signs. The four candidate sums of every
+state are formed in parallel, and a 4:1 select of them gives the new metric.
+
+The budget for the loop at SS (0.63 V, 100 C) is:
+
+=============================================================  ========
+item                                                           ps
+=============================================================  ========
+clock period                                                   1,111
+setup uncertainty                                              -27
+5% derate on about 800 ps of path and clock                    -40
+clock-to-output and setup                                      -90
+state difference plus branch difference, sign (one carry-save  -400
+stage and a 12-bit carry)
+select decode and 4:1 selection of the candidate sums          -150
+fanout to 12 subtractors and candidate adders, wire            -120
+margin                                                         about 280
+=============================================================  ========
+
+This is a budget, not a measured figure. Once the first synthesis has run, it
+is replaced by the worst path of the state-metric group at SS with OCV.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The block is an L. Its bounding box is 1.6 wide to 1 high, and the top-right
+corner, 40% of the width and 50% of the height, is a notch that belongs to the
+timing-recovery block. The size follows from a starting utilization of 54%,
+counted as standard cells plus macros over the core area of the L. The notch
+takes 20% of the box, so with the cell area ``A_cells`` and the macro area
+``A_macros`` in um2::
+
+    A_L = (A_cells + A_macros) / 0.54
+    H   = sqrt(A_L / (0.8 * 1.6))
+    W   = 1.6 * H,   notch 0.4 * W by 0.5 * H
+
+The first estimate takes 49,000 cells at about 0.15 um2 each:
+
+===========================  ===================
+quantity                     first estimate
+===========================  ===================
+cell area                    7,400 um2
+macro area                   7,067 um2
+core area of the L           26,790 um2
+bounding box                 231.5 x 144.7 um
+notch                        92.6 x 72.3 um
+===========================  ===================
+
+We round this to 232 x 145 um with a 93 x 72 um notch. The outline is redone
+from the cell area of each synthesis until RTL freeze fixes it.
+
+The die is drawn as the L itself, with six vertices. If a tool cannot take the
+polygon, the die is the bounding box with the notch blocked, and the hand-off
+LEF still shows the L. The notch is covered by hard placement and routing
+blockages on every layer, and no cell, wire, strap, pin or fill enters it.
+
+Macros and units
+~~~~~~~~~~~~~~~~
+
+The data flow runs west to east along the lower bar. ``bmu`` fills the west
+part of the bar and of the arm, with the table registers beside its metric
+lanes. ``nbr_delay`` and its macro sit near the south-west corner, where
+``nbr_*`` enter. The four branch-metric SRAMs sit around the inside corner of
+the notch, BM0 and BM1 in the arm against the notch's left edge and BM2 and
+BM3 in the bar under its lower edge. The three recursions, ``alpha_store`` and
+the read selectors fill the region just below and left of the inside corner,
+so that the 256-bit words to and from the four macros stay short.
+``llr_unit`` sits at the lower east end of the bar, next to the ``llr_*``
+pins.
+
+::
+
+                       no pins
+      +----------------------------------------+
+      |  bmu         ch BM0    ch BM1          |  notch: timing recovery,
+      |  (arm)                                 |  blocked on every layer
+      |                                        +--------------------------+
+  W   |  bmu, table    forward, warm-up,         ch BM2     ch BM3        |  E
+  clk |                backward, alpha_store                              | llr_*
+  smp |  nbr_delay     read selectors            llr_unit                 |
+      +-------------------------------------------------------------------+
+         nbr_*            apb_*, pclk, presetn          scan_*
+
+     ch: channel of 25 um in front of the macro's west pin edge
+
+Every SRAM has its pins on the west edge (orientation R0 or MX). A 64x256
+macro has 521 signal pins along one M4 edge of 46.8 um, and the macros block
+M1 to M4. In front of every SRAM pin edge lies a channel about 25 um wide that
+holds only that macro's read registers and hold buffers, kept free of other
+cells by soft blockages. So BM1 stands 25 um east of BM0, and BM3 25 um east
+of BM2, and the pins escape within the channel rather than over the
+neighbouring macro.
+
+Pins
+~~~~
+
+======  ==============================================================  =====
+edge    ports                                                           pins
+======  ==============================================================  =====
+west    ``clk``, ``rst_n``, ``smp_*``                                   18
+south   ``nbr_*`` at the west end, ``pclk``, ``presetn``, ``apb_*``     127
+        in the middle, ``scan_en``, ``test_mode``, ``scan_*`` east
+east    ``llr_*``, on the lower bar                                     22
+======  ==============================================================  =====
+
+No pin goes on the two notch edges or on the arm's north edge. The supply
+pins are the M9 straps (see "Power grid").
+
+Clocking
+--------
+
+``clk`` enters on the west edge. A root buffer near the pin drives a trunk to
+the middle of the lower bar, and the tree spreads from there to about 6,000
+flops, the clock gates and the ten clock pins of the seven macros. The SRAM
+clock pins are taken off the net before clock tree synthesis and joined to the
+register tree afterwards, so that they are balanced with their flops. Clock
+wires are estimated on M5, and every clock buffer is LVT.
+
+=========================================  ============
+clock tree target                          value
+=========================================  ============
+skew among the port registers              30 ps
+insertion delay, pin to register           about 300 ps
+=========================================  ============
+
+``pclk`` enters on the south edge and has a small tree of its own for
+``apb_if`` and its synchronisers. The two clocks are asynchronous in ``func``,
+so their trees are not balanced against each other.
+
+In ``shift`` both clock ports run at 100 MHz from one tester source, in
+phase. The ``pclk`` flops sit at the head of one chain behind a lockup latch,
+so the chain tolerates the skew between the two trees.
+
+The macros' Liberty views are typical only (0.7 V, 25 C), so every timing
+figure through a macro is an estimate, and the flow times them with a 10%
+derate.
+
+Power grid
+----------
+
+Signals use M1 to M7, and M8 and M9 carry only power. The standard-cell rows
+have M1 and M2 rails, which M5 and M6 straps join to an M8 and M9 mesh. The
+M9 straps are the block's supply pins for ``VDD`` and ``VSS``. The SRAMs bring
+their supplies out as M4 stripes across the whole macro, which M5 straps over
+each macro pick up.
+
+The macros have no power model, so their power is an estimate:
+
+=======================  =====  =========  ==========  ==========
+macro                    count  each (mW)  total (mW)  area (um2)
+=======================  =====  =========  ==========  ==========
+``fakeram7_64x256``      4      6          24          6,224
+``fakeregfile_128x64``   3      3          9           843
+total                    7                 33          7,067
+=======================  =====  =========  ==========  ==========
+
+That is about 4.7 mW per 1,000 um2 under the macros, so the straps over the
+branch-metric SRAMs are denser than over the logic. The logic's power comes
+from the power check on the workload run.
+
+The limit is 3% static drop per rail. The drop of the block's grid and that of
+the SoC grid that feeds the M9 pins add up, so the block's own grid is
+designed to use at most half of the limit (1.5%), and the SoC keeps the rest.
+The integration notes quote the measured figure. Because the macro power is
+estimated, so is the macro part of that figure.
+
+Verification
+------------
+
+The reference model (``model/``) implements this document bit for bit. The
+top-level testbench is self-checking and works at the ports. It compares
+every LLR pair and its window index with the model, checks the latency of
+every pair against the bound in "Latency", and asserts that no SRAM sees a
+read and a write of one address in one cycle, and no single-port SRAM two
+accesses. Its runs are:
+
+==================  ================================================================
+run                 stimulus
+==================  ================================================================
+``workload``        sustained gap-free sectors over many windows, which measure bits
+                    per cycle and latency and give the activity for the power check
+``gaps``            gaps within sectors, and gaps of 0, 1, 40, 63, 64 and 127 cycles
+                    between sectors
+``sectors``         back-to-back sectors of 1, 3 and 5 windows, early start flags,
+                    stray pairs
+``neighbor``        gaps in both streams that differ, markers, a full and an empty
+                    marker queue, leads at and beyond both ends of the window
+``reset_neighbor``  a sector right after a core reset, with an offset larger than
+                    the beats received
+``extreme``         samples, configuration and neighbor values at their limits,
+                    every saturation point
+``run``             ``RUN`` cleared in mid-sector and in mid-window, pairs while
+                    ``RUN`` is 0
+``config``          writes while ``BUSY`` and in a sector's first cycle, values out
+                    of range, unlisted addresses, reset values read back
+``core_reset``      core reset pulses at each phase of an APB write and in
+                    mid-traffic, an access in the first cycle after the reset ends
+``apb_reset``       APB reset at each phase of a write and in mid-traffic, an access
+                    in the first cycle after the reset ends
+==================  ================================================================
+
+Sign-off is ``signoff run signoff/tdmr_detector.toml``, in ``func`` and
+``shift``. It runs the testbench on the RTL and on the netlists, coverage,
+mutants, equivalence, the clock-domain crossings, setup and hold at SS and FF
+with extracted parasitics and 5% OCV, the port budgets and the skew at the
+port registers, slew, capacitance and fanout, the layout and power grid,
+static IR drop, DRC and LVS. The workload run's throughput and latency are
+held to 2 bits a cycle and 280 cycles.
+
+The project's own scripts cover the rest:
+
+==================================  ============================================================
+script                              checks
+==================================  ============================================================
+scan shift simulation               a pattern through each of the eight chains, and their
+                                    lengths
+four-state reset simulation         no control output (``llr_valid``, ``apb_pready``,
+(Icarus)                            ``apb_pslverr``) is unknown after reset
+state-metric loop report            every path from a state-metric register to a state-metric
+                                    register, as its own group, at SS with OCV
+SLVT share                          at most 35% of the cells of the final netlist
+floorplan and scan check            utilization of the L, keep-outs, pin sides, macro
+                                    orientation, chains, routing layers
+clock tree report                   skew at the port registers and insertion delay
+==================================  ============================================================
+
+The block is one flat macro, so its sign-off timing is already the flat
+timing, and no separate flat run is needed. Results are recorded in
+``runs/``.
