@@ -230,7 +230,7 @@ cycle between the last read of a window and the first write of the window
 that reuses its branch-metric SRAM, and three cycles in the forward-metric
 SRAM. The lead window keeps every read of the delay line at least one word
 clear of the word being written. The macro models return unknown read data if
-a read and a write ever meet, and the testbench asserts that they never do.
+a read and a write ever meet, and the macro models assert that they never do.
 
 Resets
 ~~~~~~

@@ -256,7 +256,8 @@ last read of window ``n`` therefore comes at least one cycle before the first
 write of window ``n + 4`` in the branch-metric SRAM, and at least three cycles
 before it in the forward-metric SRAM. No SRAM ever sees a read and a write of
 one address in one cycle, and no single-port SRAM sees two accesses in one
-cycle. The testbench asserts both.
+cycle. The macro models and ``bm_store`` assert both in every simulation,
+and a broken margin would also show in the testbench's LLR comparison.
 
 Latency
 -------
@@ -269,15 +270,16 @@ the depth from the pins to the branch-metric write. The pipeline adds:
 ===================================================  ======
 step                                                 cycles
 ===================================================  ======
-input register and ``bmu`` (``D_W``)                 9
+input register and ``bmu`` (``D_W = 1 + BMU_DEPTH``)  6
 SRAM read, read register with the slot selector      2
 stage before the backward step                       1
 ``llr_unit`` including the output register           6
-total overhead                                       18
+total overhead                                       15
 ===================================================  ======
 
-so the latency is at most 273 cycles. For a sector whose own input has no
-gaps the bound is 275 cycles, against the ceiling of 280 cycles,
+so the latency is at most 270 cycles. ``BMU_DEPTH`` may grow to 8 if timing
+needs it, which gives 273. For a sector whose own input has no gaps the bound
+is 275 cycles, against the ceiling of 280 cycles,
 whatever comes before or after it. With gaps the bound becomes
 ``275 + G``, where ``G`` counts the cycles without an accepted pair of the
 sector from the pair's arrival to the arrival of the last pair of the next
@@ -372,7 +374,9 @@ Clock gating and scan
 
 Clock gates are ``ICGx*`` cells behind ``clock_gate``, with the test enable
 driven by ``scan_en``. They gate each table entry and each configuration
-register, each recursion while it has no job, and the ``llr_unit`` datapath.
+register, the ``bmu`` pipeline stages, each recursion while it has no job,
+the read registers of ``bm_store`` and ``alpha_store``, the neighbor delay line's
+registers and the ``llr_unit`` datapath.
 Every gate's enable includes the synchronised core reset, so that the
 synchronous resets reach gated registers. The valid and window-index
 pipelines run on the ungated clock.
@@ -422,7 +426,8 @@ recursion step (``B_{j+1}`` and ``gamma_j`` held)          ``R + 3``
 LLRs on ``llr_*``                                          ``R + 3 + LLR_DEPTH``
 =========================================================  =====================
 
-``BMU_DEPTH`` is at most 8 and ``LLR_DEPTH`` is 6, both set in ``tdmr_pkg``.
+``BMU_DEPTH`` is 5 (at most 8) and ``LLR_DEPTH`` is 6, both set in
+``tdmr_pkg``.
 An ``acs_radix4`` takes its word registered in cycle ``X`` and forms the
 radix-4 branch metrics and their differences in the stage before the loop,
 registered in ``X + 1``; the loop then does one step in ``X + 1``. The unit
@@ -492,7 +497,7 @@ With no gaps, pair 0 of window ``n`` is written in ``C_n - 63`` and read again
 by the backward job in ``C_{n+1} + 128 = C_n + 192``. That is 255 cycles:
 three slots of 64 cycles, then 63 steps back down the window. Pair ``j`` is
 read after ``255 - 2j`` cycles, so pair 0 sets the latency. The pipeline
-outside the loops adds 18 cycles (see "Latency"), which gives 273.
+outside the loops adds 15 cycles (see "Latency"), which gives 270.
 
 Recursion loop timing
 ---------------------

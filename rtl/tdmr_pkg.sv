@@ -28,7 +28,7 @@ package tdmr_pkg;
   localparam int CTX_WIDTH = 2;
 
   // pipeline depths, in cycles
-  localparam int BMU_DEPTH = 8;
+  localparam int BMU_DEPTH = 5;
   localparam int LLR_DEPTH = 6;
   localparam int CORE_RESET_HOLD = 16;
 
