@@ -64,6 +64,7 @@ module nbr_delay
   logic marker_in;
   logic open;
   logic queue_empty;
+  logic take_arriving;
   logic pop;
   logic [SLOT_COUNT_WIDTH-1:0] kept;
   logic queue_full;
@@ -74,10 +75,11 @@ module nbr_delay
   assign marker_in = beat_in && beat_start;
   assign open = pair_valid && pair_first;
   assign queue_empty = queue_count == '0;
+  assign take_arriving = open && queue_empty && marker_in;
   assign pop = open && !queue_empty;
   assign kept = queue_count - SLOT_COUNT_WIDTH'(pop);
   assign queue_full = kept == SLOT_COUNT_WIDTH'(MARKER_SLOTS);
-  assign push = marker_in && !queue_full;
+  assign push = marker_in && !queue_full && !take_arriving;
   assign overflow = marker_in && queue_full;
 
   // Lead of the pair in this cycle. The counts hold the beats of earlier
@@ -91,18 +93,20 @@ module nbr_delay
   logic signed [LEAD_WIDTH-1:0] next_lead;
   logic next_lost;
 
-  assign open_lead = LEAD_WIDTH'(marker_count[0]) - LEAD_WIDTH'(nbr_offset);
-  assign open_lost = queue_empty || open_lead > TRACK_HIGH;
+  // A marker that arrives with the sector's first pair is queued first, so an
+  // opening sector with an empty queue takes it. Its beat counts from the
+  // next cycle on, like every other beat.
+  assign open_lead = take_arriving ? -LEAD_WIDTH'(nbr_offset) : LEAD_WIDTH'(marker_count[0]) - LEAD_WIDTH'(nbr_offset);
+  assign open_lost = (queue_empty && !take_arriving) || open_lead > TRACK_HIGH;
   assign pair_lead = open ? open_lead : lead;
   assign pair_lost = open ? open_lost : lost;
-  assign pair_beat = open ? marker_beat[0] + nbr_offset : read_beat;
+  assign pair_beat = open ? (take_arriving ? write_beat : marker_beat[0]) + nbr_offset : read_beat;
   assign used = pair_valid && !pair_lost && pair_lead >= LEAD_LOW && pair_lead <= LEAD_HIGH;
   assign next_lead = pair_lead + LEAD_WIDTH'(beat_in) - LEAD_WIDTH'(pair_valid);
   assign next_lost = pair_lost || next_lead < TRACK_LOW || next_lead > TRACK_HIGH;
 
-  // Marker queue, oldest in slot 0. A marker that arrives in the cycle a
-  // sector opens is queued after the pop. The counts saturate at 2047, where
-  // the lead at any offset is already past the tracked range.
+  // Marker queue, oldest in slot 0. The counts saturate at 2047, where the
+  // lead at any offset is already past the tracked range.
   logic [MARKER_SLOTS-1:0][BEAT_ADDRESS_WIDTH-1:0] next_marker_beat;
   logic [MARKER_SLOTS-1:0][BEAT_COUNT_WIDTH-1:0] next_marker_count;
 
@@ -208,7 +212,7 @@ module nbr_delay
     end else begin
       used_p2 <= used;
       missing_event <= pair_valid && !used;
-      error_event <= (open && queue_empty) || overflow;
+      error_event <= (open && queue_empty && !take_arriving) || overflow;
     end
   end
 
