@@ -273,12 +273,12 @@ step                                                 cycles
 input register and ``bmu`` (``D_W = 1 + BMU_DEPTH``)  6
 SRAM read, read register with the slot selector      2
 stage before the backward step                       1
-``llr_unit`` including the output register           6
-total overhead                                       15
+``llr_unit`` including the output register           4
+total overhead                                       13
 ===================================================  ======
 
-so the latency is at most 270 cycles. ``BMU_DEPTH`` may grow to 8 if timing
-needs it, which gives 273. For a sector whose own input has no gaps the bound
+so the latency is at most 268 cycles. ``BMU_DEPTH`` may grow to 8 if timing
+needs it, which gives 271. For a sector whose own input has no gaps the bound
 is 275 cycles, against the ceiling of 280 cycles,
 whatever comes before or after it. With gaps the bound becomes
 ``275 + G``, where ``G`` counts the cycles without an accepted pair of the
@@ -426,7 +426,7 @@ recursion step (``B_{j+1}`` and ``gamma_j`` held)          ``R + 3``
 LLRs on ``llr_*``                                          ``R + 3 + LLR_DEPTH``
 =========================================================  =====================
 
-``BMU_DEPTH`` is 5 (at most 8) and ``LLR_DEPTH`` is 6, both set in
+``BMU_DEPTH`` is 5 (at most 8) and ``LLR_DEPTH`` is 4, both set in
 ``tdmr_pkg``.
 An ``acs_radix4`` takes its word registered in cycle ``X`` and forms the
 radix-4 branch metrics and their differences in the stage before the loop,
@@ -435,7 +435,10 @@ shows the metrics before the step (equal metrics, loaded metrics or its
 register) and the registered branch metrics in ``X + 1``, and its register
 holds the metrics after the step in ``X + 2``. The backward recursion's first
 step over a window that is not a sector's last loads the warm-up's register,
-which holds the warm-up's result in exactly that cycle.
+which holds the warm-up's result in exactly that cycle. Only that instance is
+built with the load path (parameter ``LOAD``), because the load select sits in
+front of the loop's subtractors. The other two apply equal metrics after the
+subtractors, which keeps the select's fanout out of their loops.
 
 Sizes and margins
 -----------------
@@ -497,7 +500,7 @@ With no gaps, pair 0 of window ``n`` is written in ``C_n - 63`` and read again
 by the backward job in ``C_{n+1} + 128 = C_n + 192``. That is 255 cycles:
 three slots of 64 cycles, then 63 steps back down the window. Pair ``j`` is
 read after ``255 - 2j`` cycles, so pair 0 sets the latency. The pipeline
-outside the loops adds 15 cycles (see "Latency"), which gives 270.
+outside the loops adds 13 cycles (see "Latency"), which gives 268.
 
 Recursion loop timing
 ---------------------

@@ -29,7 +29,7 @@ package tdmr_pkg;
 
   // pipeline depths, in cycles
   localparam int BMU_DEPTH = 5;
-  localparam int LLR_DEPTH = 6;
+  localparam int LLR_DEPTH = 4;
   localparam int CORE_RESET_HOLD = 16;
 
 endpackage
