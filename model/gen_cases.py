@@ -439,6 +439,20 @@ def case_neighbor():
     beats_from(second, beats + channel.filler(4))
     stream.place(second + 30, samples)
 
+    # Markers pass through every slot of a full queue before their sectors
+    # take them, with leads just outside and just inside the top of the
+    # window, so that a wrong count in any slot changes which pairs are used.
+    for lead in (254, 253):
+        base = stream.end + 5
+        data = []
+        for number in range(5):
+            samples, beats, _ = channel.pairs(PAIRS_PER_WINDOW)
+            stream.place(base + lead + number * PAIRS_PER_WINDOW, samples)
+            data += beats
+        data += channel.filler(lead)
+        for index, value in enumerate(data):
+            stream.beat(base + index, value, index % PAIRS_PER_WINDOW == 0 and index < 5 * PAIRS_PER_WINDOW)
+
     # a sector that opens with an empty queue
     samples, _, _ = channel.pairs(PAIRS_PER_WINDOW)
     stream.write(SECTOR_WINDOWS, 1)
@@ -608,6 +622,16 @@ def case_run():
 
     # RUN cleared in a sector with no complete window, then one more sector
     sector(40)
+    stream.write(CONTROL, 0)
+    stream.write(CONTROL, 1)
+    sector(2 * PAIRS_PER_WINDOW)
+
+    # A marker whose sector never comes is still queued when RUN is cleared
+    # with both streams idle. The next sector must take its own marker.
+    base = stream.end + 5
+    for index, value in enumerate(channel.filler(30)):
+        stream.beat(base + index, value, index == 0)
+    stream.idle(10)
     stream.write(CONTROL, 0)
     stream.write(CONTROL, 1)
     sector(2 * PAIRS_PER_WINDOW)
