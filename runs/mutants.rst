@@ -43,6 +43,6 @@ changes nothing that any output can show:
   recomputed every cycle from the same registers, which changes power only.
 
 Coverage of the same runs: 99.5% of lines (437 of 439) and 99.1% of branches
-(209 of 211). The lines not reached are the settle countdown of ``apb_if``
-after an answer and the ``test_mode`` bypass of ``reset_sync``, which the
-bench never raises.
+(209 of 211). Not reached: the branch of ``apb_if`` that restarts its settle
+count when the requester abandons a captured access, and the ``test_mode``
+bypass of ``reset_sync``, which the bench never raises.
