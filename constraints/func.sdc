@@ -57,7 +57,11 @@ set_output_delay {*}$apb_reference -min 0 $apb_outputs
 
 # Reset pins
 # Both resets are asserted asynchronously and reach only the first stage of
-# their reset_sync, so they keep a bound of one core period and no hold check.
+# their reset_sync. Each is launched from its own clock so that the first
+# stage has a start point, and keeps a bound of one core period and no hold
+# check in place of a budget.
+set_input_delay {*}$core_reference 0 [get_ports rst_n]
+set_input_delay {*}$apb_reference 0 [get_ports presetn]
 set_max_delay -ignore_clock_latency 1111 -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
