@@ -46,7 +46,9 @@ port                dir  width  clock   edge   use
 ==================  ===  =====  ======  =====  ================================================
 
 Every stream and APB input goes straight to a flop, and every stream and APB
-output comes straight from one.
+output comes straight from one. The flops that hold an APB access's address,
+data and direction keep their value through a hold multiplexer in front of
+them, which is their only logic.
 
 Registers
 ---------
@@ -82,8 +84,9 @@ address    register            access  fields
 ``bmu``, and in the cycle in which a sector's first pair is accepted. While it
 is set, writes to ``SECTOR_WINDOWS``, ``NBR_OFFSET``, ``NBR_THRESHOLD``,
 ``TARGET``, ``PREDICTOR`` and ``TABLE`` complete with ``apb_pslverr`` and
-change nothing. A write of ``SECTOR_WINDOWS`` outside 1 to 512 also completes
-with ``apb_pslverr`` and changes nothing. ``ACTIVE`` is set while any job of
+change nothing. A write whose bits ``[9:0]`` hold a value outside 1 to 512
+(0 or 513 to 1023) also completes with ``apb_pslverr`` and changes nothing
+to ``SECTOR_WINDOWS``; bits ``[31:10]`` are ignored. ``ACTIVE`` is set while any job of
 any window is still to run, so it falls after the last LLR has left.
 
 APB transfers
@@ -138,8 +141,8 @@ Register accesses
    * - configuration write carried out in the cycle before a sector's first
        pair is accepted
      - Carried out, and the new sector uses the new values, the target terms
-       included. The terms are registered in the cycle after the write, so
-       ``bmu`` reads them no earlier than ``P + 2``.
+       included. The terms hold their new values from the second edge after
+       the write, and ``bmu`` reads them in ``P + 3``.
    * - write of ``CONTROL`` or ``STATUS`` during a sector
      - Carried out. ``RUN`` takes its new value in the cycle after the core
        carries out the write.

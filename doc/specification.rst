@@ -107,8 +107,12 @@ earlier bit. The target terms depend only on the configuration:
 * ``r(c2, c1, c0) = sat(rnd(p * y(c2, c1, c0) / 2^4), -512, 511)``
 * ``t(c3, c2, c1, c0) = 2 * y(c3, c2, c1) - r(c2, c1, c0)``, in ``[-768, 768]``
 
-The 16 values of ``t`` are computed in ``cfg_regs`` in the cycle after a write
-of ``TARGET`` or ``PREDICTOR`` (and after reset) and held in registers.
+The 16 values of ``t`` are computed in ``cfg_regs`` in a three-stage pipeline
+that starts from the value being written, so they hold their new values from
+the second edge after a write of ``TARGET`` or ``PREDICTOR`` (and after
+reset). ``bmu`` reads them in ``P + 3``, so a sector whose first pair arrives
+in the cycle after the write already uses them. ``bmu`` must never read them
+earlier than ``P + 3``.
 
 Table row
 ~~~~~~~~~
@@ -362,9 +366,13 @@ always sees it through its own synchroniser.
   core acts only on a request that it has first seen low, so a request from
   before the reset is never carried out.
 * APB reset alone: ``apb_if`` and its request are cleared and ``apb_pready``
-  is low. A request that the core has already sampled is carried out there,
-  and ``apb_if`` ignores its late acknowledge and waits for it to fall. The
-  core and its streams carry on.
+  is low from the second ``pclk`` edge after ``presetn`` falls. A request that
+  the core has already sampled is carried out there, and ``apb_if`` ignores
+  its late acknowledge and waits for it to fall. It takes no access for six
+  ``pclk`` cycles after its reset, which covers two synchronisers and a core
+  cycle while ``clk`` is at least as fast as ``pclk``. An access that the
+  requester abandons before its answer is dropped. The core and its streams
+  carry on.
 
 ``test_mode`` selects the reset pins directly in place of the synchronisers,
 so that scan controls the resets.

@@ -31,10 +31,10 @@ module apb_if (
 );
 
   // An acknowledge for a request that the core sampled just before an APB
-  // reset can arrive several cycles after the reset. We take no access for
-  // this many cycles after prst, so that such an acknowledge is seen and
-  // waited out. The figure covers two synchronisers and one core cycle, and
-  // holds while clk is at least as fast as pclk.
+  // reset or a dropped access can arrive several cycles later. We take no
+  // access for this many cycles afterwards, so that such an acknowledge is
+  // seen and waited out instead of being taken for the next request. The
+  // count holds while clk is at least as fast as pclk.
   localparam logic [2:0] SETTLE_AFTER_RESET = 3'd6;
 
   // The registered psel and penable still show a finished access for two
@@ -85,12 +85,14 @@ module apb_if (
   assign refuse = access_waiting && core_in_reset;
   assign capture = access_waiting && !core_in_reset && !ack_seen;
 
-  // The cycle after a capture shows the pins as they were captured. If the
-  // access has gone, the requester was reset under us and the capture holds
-  // nothing worth sending.
-  assign cancel = busy_q && !req_q && !(psel_q && penable_q);
+  // An access that disappears before its answer was dropped by a requester
+  // reset that prst has not reached yet. We drop it too, so that no answer
+  // goes out to a transfer that may start right after that reset. In the
+  // cycle after a capture this also discards pins that changed under the
+  // capture.
+  assign cancel = busy_q && !(psel_q && penable_q);
   assign abort = busy_q && core_in_reset && !cancel;
-  assign complete = busy_q && req_q && ack_seen && !core_in_reset;
+  assign complete = busy_q && req_q && ack_seen && !core_in_reset && !cancel;
   assign answer = refuse || abort || complete;
 
   always_ff @(posedge pclk) begin
@@ -105,7 +107,9 @@ module apb_if (
       req_q <= busy_q && !cancel && !abort && !complete;
       pready_q <= answer;
       pslverr_q <= refuse || abort || (complete && ack_err);
-      if (answer) begin
+      if (cancel) begin
+        settle_q <= SETTLE_AFTER_RESET;
+      end else if (answer) begin
         settle_q <= SETTLE_AFTER_ANSWER;
       end else if (settle_q != '0) begin
         settle_q <= settle_q - 1'b1;

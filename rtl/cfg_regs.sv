@@ -3,8 +3,8 @@
 // req, that is only after req has been seen low since the last access or
 // reset, and the held address and data are used in that one cycle. The answer
 // is registered with ack, which falls again once req is seen low. The 16
-// target terms are recomputed from TARGET and PREDICTOR in the cycle after
-// either is written, and during reset.
+// target terms are recomputed in a short pipeline whenever TARGET or
+// PREDICTOR is written, and during reset.
 module cfg_regs
   import tdmr_pkg::*;
 (
@@ -231,51 +231,98 @@ module cfg_regs
     assign table_entries[row*TABLE_ENTRY_WIDTH +: TABLE_ENTRY_WIDTH] = entry_q;
   end
 
-  // target terms
+  // Target terms, in three stages: the products p * g, their four signed
+  // sums, and the rounding and final subtraction. In fewer stages the path
+  // is longer than a core cycle at the slow corner. The products
+  // take the value being written rather than the register, so the new terms
+  // are in place two edges after the write lands, in time for a sector whose
+  // first pair arrives in the next cycle. Every reset cycle recomputes all
+  // three stages.
+  logic terms_write;
+  logic sum_update;
+  logic term_update;
+
+  assign terms_write = write && (is_target || is_predictor);
+
+  always_ff @(posedge clk) begin
+    sum_update <= !rst && terms_write;
+    term_update <= !rst && sum_update;
+  end
+
   logic signed [6:0]                 g0;
   logic signed [6:0]                 g1;
   logic signed [6:0]                 g2;
-  logic signed [PREDICTOR_WIDTH-1:0] p;
-  logic signed [12:0]                pg0;
-  logic signed [12:0]                pg1;
-  logic signed [12:0]                pg2;
+  logic signed [6:0]                 next_g0;
+  logic signed [6:0]                 next_g1;
+  logic signed [6:0]                 next_g2;
+  logic signed [PREDICTOR_WIDTH-1:0] next_p;
 
   assign g0 = target_q[6:0];
   assign g1 = target_q[13:7];
   assign g2 = target_q[20:14];
-  assign p = predictor_q;
-  assign pg0 = p * g0;
-  assign pg1 = p * g1;
-  assign pg2 = p * g2;
+  assign next_g0 = (is_target && !rst) ? req_wdata[6:0] : g0;
+  assign next_g1 = (is_target && !rst) ? req_wdata[14:8] : g1;
+  assign next_g2 = (is_target && !rst) ? req_wdata[22:16] : g2;
+  assign next_p = (is_predictor && !rst) ? req_wdata[PREDICTOR_WIDTH-1:0] : predictor_q;
 
-  // Levels y of every pattern of three bits, newest first, and rounded
-  // predictions r of the four patterns whose newest bit is set. Rounding with
-  // ties away from zero is odd, so r of the other four patterns is the
-  // negation of one of these, and their terms add where the others subtract.
-  // The rounded product lies within 384 in magnitude, so the clamp to
-  // [-512, 511] never acts and is left out.
+  // products
+  logic               products_clk;
+  logic signed [12:0] pg0;
+  logic signed [12:0] pg1;
+  logic signed [12:0] pg2;
+
+  clock_gate u_products_gate (
+    .clk     (clk),
+    .enable  (terms_write || rst),
+    .test_en (test_en),
+    .gclk    (products_clk)
+  );
+
+  always_ff @(posedge products_clk) begin
+    pg0 <= next_p * next_g0;
+    pg1 <= next_p * next_g1;
+    pg2 <= next_p * next_g2;
+  end
+
+  // Sums p * y for the four patterns of three bits, newest first, whose
+  // newest bit is set. Rounding with ties away from zero is odd, so the
+  // other four patterns are their negations.
+  logic               sums_clk;
+  logic signed [13:0] product_sum [4];
+
+  clock_gate u_sums_gate (
+    .clk     (clk),
+    .enable  (sum_update || rst),
+    .test_en (test_en),
+    .gclk    (sums_clk)
+  );
+
+  for (genvar bits = 0; bits < 4; bits++) begin : g_sum
+    always_ff @(posedge sums_clk) begin
+      product_sum[bits] <= 14'(pg0) + (bits[1] ? 14'(pg1) : -14'(pg1)) + (bits[0] ? 14'(pg2) : -14'(pg2));
+    end
+  end
+
+  // Levels y of every pattern and rounded predictions r. The rounded product
+  // lies within 384 in magnitude, so the clamp to [-512, 511] never acts and
+  // is left out.
   logic signed [8:0] level [8];
-  logic signed [9:0] prediction [4];
+  logic signed [9:0] prediction [8];
 
   for (genvar bits = 0; bits < 8; bits++) begin : g_level
     assign level[bits] = (bits[2] ? 9'(g0) : -9'(g0)) + (bits[1] ? 9'(g1) : -9'(g1)) + (bits[0] ? 9'(g2) : -9'(g2));
   end
 
   for (genvar bits = 0; bits < 4; bits++) begin : g_prediction
-    logic signed [13:0] product;
     logic signed [13:0] rounding;
 
-    assign product = 14'(pg0) + (bits[1] ? 14'(pg1) : -14'(pg1)) + (bits[0] ? 14'(pg2) : -14'(pg2));
-    assign rounding = product < 0 ? 14'sd7 : 14'sd8;
-    assign prediction[bits] = 10'((product + rounding) >>> 4);
+    assign rounding = product_sum[bits] < 0 ? 14'sd7 : 14'sd8;
+    assign prediction[4 + bits] = 10'((product_sum[bits] + rounding) >>> 4);
+    assign prediction[3 - bits] = -prediction[4 + bits];
   end
 
-  logic term_update;
+  // terms
   logic terms_clk;
-
-  always_ff @(posedge clk) begin
-    term_update <= !rst && write && (is_target || is_predictor);
-  end
 
   clock_gate u_terms_gate (
     .clk     (clk),
@@ -288,17 +335,10 @@ module cfg_regs
     localparam int NEWER = term / 2;
     localparam int OLDER = term % 8;
 
-    logic signed [TARGET_TERM_WIDTH-1:0] term_d;
     logic signed [TARGET_TERM_WIDTH-1:0] term_q;
 
-    if (OLDER >= 4) begin : g_subtract
-      assign term_d = 11'(2 * level[NEWER]) - 11'(prediction[OLDER - 4]);
-    end else begin : g_add
-      assign term_d = 11'(2 * level[NEWER]) + 11'(prediction[3 - OLDER]);
-    end
-
     always_ff @(posedge terms_clk) begin
-      term_q <= term_d;
+      term_q <= 11'(2 * level[NEWER]) - 11'(prediction[OLDER]);
     end
 
     assign target_terms[term*TARGET_TERM_WIDTH +: TARGET_TERM_WIDTH] = term_q;
