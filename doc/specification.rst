@@ -271,15 +271,15 @@ cycle in which its LLR pair is on ``llr_*``. With no gaps, pair 0 of a window
 has its backward read ``255 + D_W`` cycles after it arrives, where ``D_W`` is
 the depth from the pins to the branch-metric write. The pipeline adds:
 
-===================================================  ======
-step                                                 cycles
-===================================================  ======
-input register and ``bmu`` (``D_W = 1 + BMU_DEPTH``)  6
-SRAM read, read register with the slot selector      2
-stage before the backward step                       1
-``llr_unit`` including the output register           4
-total overhead                                       13
-===================================================  ======
+=====================================================  ======
+step                                                   cycles
+=====================================================  ======
+input register and ``bmu`` (``D_W = 1 + BMU_DEPTH``)   6
+SRAM read, read register with the slot selector        2
+stage before the backward step                         1
+``llr_unit`` including the output register             4
+total overhead                                         13
+=====================================================  ======
 
 so the latency is at most 268 cycles. ``BMU_DEPTH`` may grow to 8 if timing
 needs it, which gives 271. For a sector whose own input has no gaps the bound
