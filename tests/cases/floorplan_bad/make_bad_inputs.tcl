@@ -33,9 +33,10 @@ $macro setOrient R180
 # The origin of an R180 instance is its upper right corner.
 $macro setLocation [$box xMax] [$box yMax]
 
-# A cell in the notch
+# A tap cell in the notch
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "CORE" && [$inst getPlacementStatus] eq "PLACED"} {
+  if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+    $inst setPlacementStatus PLACED
     $inst setLocation [expr {$notch_xl + 5000}] [expr {$notch_yl + 5000}]
     break
   }

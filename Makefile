@@ -1,0 +1,157 @@
+# tdmr_detector build
+
+FLOW_HOME   ?= /opt/orfs/flow
+NUM_CORES   ?= 8
+OPENROAD    ?= openroad
+
+FLOW_BUILD   := build/flow
+FLOW_INPUTS  := $(FLOW_BUILD)/inputs
+FLOW_REPORTS := $(FLOW_BUILD)/reports
+FLOW_RESULTS := $(FLOW_BUILD)/orfs/results/asap7/tdmr_detector/base
+FLOW_SOURCES := $(wildcard rtl/*.sv) $(wildcard constraints/*.sdc) $(wildcard flow/*.tcl)
+MODES        := func shift
+
+# The platform sets its own list, which would drop DFFHQx4: that flop has no
+# scan twin, so it must never be mapped.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS='$(DONT_USE_CELLS)'
+RUN_OPENROAD = FLOW_HOME=$(FLOW_HOME) FLOW_RESULTS=$(FLOW_RESULTS) FLOW_REPORTS=$(FLOW_REPORTS) \
+  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit
+
+.PHONY: flow-inputs synth floorplan place global-route flow-ci \
+  check-floorplan check-floorplan-test flow-clean
+
+# Flow inputs
+# ORFS reruns a stage when an input is newer than its result, so inputs are
+# copied only when their content changes.
+flow-inputs:
+	@for file in $(FLOW_SOURCES); do \
+	  mkdir -p $(FLOW_INPUTS)/$$(dirname $$file); \
+	  cmp -s $$file $(FLOW_INPUTS)/$$file || cp $$file $(FLOW_INPUTS)/$$file; \
+	done
+
+# Synthesis, with the cells by unit and the outline for 54%
+synth: flow-inputs
+	$(ORFS) synth
+	$(MAKE) --no-print-directory $(FLOW_REPORTS)/unit_cells.txt
+
+$(FLOW_REPORTS)/unit_cells.txt: $(FLOW_RESULTS)/1_synth.odb
+	@mkdir -p $(FLOW_REPORTS)
+	$(RUN_OPENROAD) flow/unit_cells.tcl | tee $@
+
+# Floorplan, macros, taps, grid and scan flops
+floorplan: synth
+	$(ORFS) floorplan
+	$(MAKE) --no-print-directory $(FLOW_REPORTS)/check_2_floorplan.txt
+
+# Placement, and its timing at SS in both modes
+place: floorplan
+	$(ORFS) place
+	$(MAKE) --no-print-directory $(FLOW_REPORTS)/check_3_place.txt \
+	  $(foreach mode,$(MODES),$(FLOW_REPORTS)/timing_$(mode).txt)
+
+$(FLOW_REPORTS)/timing_%.txt: $(FLOW_RESULTS)/3_place.odb constraints/%.sdc flow/timing.tcl
+	@mkdir -p $(FLOW_REPORTS)
+	MODE=$* $(RUN_OPENROAD) flow/timing.tcl | tee $@
+
+# One global route of the placed design, for its congestion
+global-route: place
+	$(MAKE) --no-print-directory $(FLOW_BUILD)/congestion.png
+
+$(FLOW_BUILD)/congestion.png: $(FLOW_RESULTS)/3_place.odb flow/global_route.tcl
+	$(RUN_OPENROAD) -gui flow/global_route.tcl | tee $(FLOW_REPORTS)/global_route.txt
+
+# Own floorplan check, and its bad input
+# The bad copy must fail for each planted fault, and for nothing else.
+$(FLOW_REPORTS)/check_%.txt: $(FLOW_RESULTS)/%.odb flow/check_floorplan.tcl flow/config.mk
+	@mkdir -p $(FLOW_REPORTS)
+	CHECK_DB=$< $(RUN_OPENROAD) flow/check_floorplan.tcl | tee $@
+
+check-floorplan: $(FLOW_REPORTS)/check_2_floorplan.txt $(FLOW_REPORTS)/check_3_3_place_gp.txt
+
+check-floorplan-test:
+	BAD_DIR=$(FLOW_BUILD)/bad PLACED_DB=$(FLOW_RESULTS)/3_3_place_gp.odb \
+	  $(RUN_OPENROAD) tests/cases/floorplan_bad/make_bad_inputs.tcl
+	@if CHECK_DB=$(FLOW_BUILD)/bad/placed.odb FLOW_CONFIG=$(FLOW_BUILD)/bad/config.mk \
+	  $(RUN_OPENROAD) flow/check_floorplan.tcl > $(FLOW_BUILD)/bad/check.log 2>&1; then \
+	  echo "check_floorplan passed the bad copy"; exit 1; \
+	fi
+	@while read -r fault; do \
+	  grep -q -F "$$fault" $(FLOW_BUILD)/bad/check.log || \
+	    { echo "check_floorplan missed: $$fault"; exit 1; }; \
+	done < tests/cases/floorplan_bad/expected.txt
+	@if [ $$(grep -c '^FAIL' $(FLOW_BUILD)/bad/check.log) -ne $$(wc -l < tests/cases/floorplan_bad/expected.txt) ]; then \
+	  echo "check_floorplan failed for more than the planted faults:"; grep '^FAIL' $(FLOW_BUILD)/bad/check.log; exit 1; \
+	fi
+	@echo "check_floorplan rejected each planted fault"
+
+# CI: synthesis to global placement, then the placed design's checks
+# The checks are mostly single-threaded, so four run side by side on two
+# threads each.
+flow-ci: flow-inputs
+	$(ORFS) synth floorplan 3_3_place_gp
+	$(MAKE) --no-print-directory -j4 --output-sync=target NUM_CORES=2 \
+	  $(foreach mode,$(MODES),flow-check-$(mode)) check-floorplan check-floorplan-test
+
+flow-check-%:
+	MODE=$* $(RUN_OPENROAD) flow/flow_check.tcl
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)
+
+# Tests and sign-off checks
+SIGNOFF        ?= signoff
+SIGNOFF_CONFIG := signoff/tdmr_detector.toml
+SIGNOFF_CORES  ?= 8
+RTL_FILES      := rtl/tdmr_pkg.sv $(filter-out rtl/tdmr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+.PHONY: ci model-test function early four-state four-state-test
+
+# Reference model and its generated cases
+model-test:
+	python3 model/test_model.py
+	python3 model/gen_cases.py --check tests/cases
+
+# Bench on the RTL, with mutants and coverage
+function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
+	  -j $(SIGNOFF_CORES) --out build/signoff/function
+
+# Constraints and taps of the placed design
+early:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb \
+	  -j $(SIGNOFF_CORES) --out build/signoff/early
+
+# Four-state reset check, and its bad input
+four-state:
+	tests/four_state/run.sh rtl build/four_state/rtl
+
+four-state-test:
+	@rm -rf build/four_state/bad_rtl
+	@mkdir -p build/four_state/bad_rtl
+	@cp rtl/*.sv build/four_state/bad_rtl/
+	@sed -i -f tests/cases/four_state_bad.sed build/four_state/bad_rtl/cfg_regs.sv
+	@if cmp -s rtl/cfg_regs.sv build/four_state/bad_rtl/cfg_regs.sv; then \
+	  echo "four_state_bad.sed no longer matches cfg_regs.sv"; exit 1; fi
+	@if tests/four_state/run.sh build/four_state/bad_rtl build/four_state/bad; then \
+	  echo "the four-state check passed a bad design"; exit 1; fi
+	@echo "the four-state check rejected the bad design"
+
+# The README's test command
+CI_STEPS := model-test function four-state four-state-test flow-ci early
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "== $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

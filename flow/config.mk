@@ -1,0 +1,97 @@
+# tdmr_detector on ASAP7, OpenROAD-flow-scripts design configuration
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = tdmr_detector
+export DESIGN_NICKNAME = tdmr_detector
+
+# Folders
+# The flow reads copies of the sources and hooks that the project Makefile
+# refreshes only when their content changes, because ORFS decides by file date.
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+export FLOW_INPUTS ?= $(PROJECT_ROOT)/build/flow/inputs
+export WORK_HOME   ?= $(PROJECT_ROOT)/build/flow/orfs
+export FLOW_VARIANT = base
+FLOW_RESULTS := $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
+
+# Sources
+RTL_FILES := rtl/tdmr_pkg.sv $(filter-out rtl/tdmr_pkg.sv,$(sort $(patsubst $(PROJECT_ROOT)/%,%,$(wildcard $(PROJECT_ROOT)/rtl/*.sv))))
+export VERILOG_FILES = $(addprefix $(FLOW_INPUTS)/,$(RTL_FILES))
+export SDC_FILE      = $(FLOW_INPUTS)/constraints/func.sdc
+
+# Macros
+export ADDITIONAL_LEFS  = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+                          $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS  = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
+                          $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+# The regfile ships no layout.
+export GDS_ALLOW_EMPTY  = fake.*
+
+# Corners
+# Synthesis maps at SS. Repair sees SS and FF together, and the macros, which
+# have a typical view only, are read into both.
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Synthesis
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+# LVT comes first, so flops and clock buffers are LVT.
+export ASAP7_USE_VT            = LVT SLVT
+# The stock adder map (FAx1, HAxp5) and Yosys's generic ABC pass make slow
+# carry chains on ASAP7, and the state-metric loops are carry chains.
+export ADDER_MAP_FILE          =
+export SYNTH_ARGS              = -noabc
+
+# Floorplan
+# The L of 1.6:1 with the notch at the top right, sized by flow/unit_cells.tcl
+# for 54% from the synthesised cell area (scan flops included) and the
+# macros. The core keeps 1.08 um from every edge, the notch edges included.
+export DIE_AREA  = 0 0 261.792 0 261.792 81.810 157.086 81.810 157.086 163.620 0 163.620
+export CORE_AREA = 1.080 1.080 260.712 1.080 260.712 80.730 156.006 80.730 156.006 162.540 1.080 162.540
+export FOOTPRINT_TCL       = $(FLOW_INPUTS)/flow/floorplan.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_INPUTS)/flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_INPUTS)/flow/macros.tcl
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+export PDN_TCL             = $(FLOW_INPUTS)/flow/pdn.tcl
+
+# Placement
+# Routability mode ran eight rounds without reaching its congestion target,
+# kept the least congested one, and that placement routed without overflow.
+# It is left out to save the rounds.
+export PLACE_DENSITY          = 0.68
+export GPL_ROUTABILITY_DRIVEN = 0
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Reports
+# The project's own timing and floorplan reports replace the stock metrics,
+# which cost about a minute a stage at this size.
+export SKIP_REPORT_METRICS = 1
+
+# Stage inputs that ORFS does not track
+# Each stage's settings are written to a file that changes only with them, so
+# that a changed setting reruns its stage and the ones after it.
+# ORFS expands every variable once for its issue report, so the macro does
+# nothing without a stage name.
+define stage_settings
+$(if $(1),$(shell mkdir -p $(FLOW_INPUTS) && \
+  echo '$(foreach name,$(2),$(name)=$($(name)))' > $(FLOW_INPUTS)/$(1).new && \
+  { cmp -s $(FLOW_INPUTS)/$(1).new $(FLOW_INPUTS)/$(1).settings || \
+    mv $(FLOW_INPUTS)/$(1).new $(FLOW_INPUTS)/$(1).settings; }))
+endef
+$(call stage_settings,synth,SYNTH_HDL_FRONTEND SYNTH_HIERARCHICAL SYNTH_MINIMUM_KEEP_SIZE \
+  ASAP7_USE_VT CORNER ADDER_MAP_FILE SYNTH_ARGS DONT_USE_CELLS ADDITIONAL_LIBS)
+$(call stage_settings,floorplan,DIE_AREA CORE_AREA MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y CORNERS)
+$(call stage_settings,place,PLACE_DENSITY GPL_ROUTABILITY_DRIVEN MIN_ROUTING_LAYER MAX_ROUTING_LAYER)
+
+$(FLOW_RESULTS)/1_1_yosys_canonicalize.rtlil: $(FLOW_INPUTS)/synth.settings
+$(FLOW_RESULTS)/2_1_floorplan.odb: $(FLOW_INPUTS)/floorplan.settings \
+  $(FLOW_INPUTS)/flow/outline.tcl $(FLOW_INPUTS)/flow/pins.tcl $(FLOW_INPUTS)/flow/scan_swap.tcl
+$(FLOW_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_INPUTS)/flow/outline.tcl
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_INPUTS)/place.settings

@@ -1,0 +1,49 @@
+# Supply grid, with the M9 straps as the block's supply pins
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Standard cells
+# The grid is sized for at most 1.5% static drop per rail from the M9 straps.
+# With about 105 mW of logic (20% activity at SS) and the macros' 33 mW, the
+# worst cell of the first placement dropped 8 mV of 630 (1.3%).
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+# M6 and M8 run the same way, so M8 is joined to M5 by stacked vias, which
+# leave M7 to the signals. A stack cannot pass an M6 strap of the other net,
+# so every M8 strap is centred in a gap between M6 pairs, VSS and VDD in
+# alternate gaps.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 3.4
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# Default via arrays from M6 up break the kit's cut spacing (V6) and the GDS
+# writer's wire check (V8), so those cuts get an explicit pitch.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Branch-metric SRAMs
+# 6 mW each on 1,556 um2, so their M5 straps are twice as dense as the
+# logic's. They reach M8 directly, because through the M6 straps alone the
+# farthest macro dropped 55 mV.
+define_pdn_grid -name bm_sram -macro -cells fakeram7_64x256 -voltage_domains CORE \
+  -orient {R0 MX} -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid bm_sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 1.0
+add_pdn_connect -grid bm_sram -layers {M4 M5}
+add_pdn_connect -grid bm_sram -layers {M5 M6}
+add_pdn_connect -grid bm_sram -layers {M5 M8} -cut_pitch 0.078
+
+# Forward-metric and neighbor SRAMs
+# 3 mW each on 281 um2, the densest load of the block.
+define_pdn_grid -name regfile -macro -cells fakeregfile_128x64 -voltage_domains CORE \
+  -orient {R0 MX} -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid regfile -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.6
+add_pdn_connect -grid regfile -layers {M4 M5}
+add_pdn_connect -grid regfile -layers {M5 M6}
+add_pdn_connect -grid regfile -layers {M5 M8} -cut_pitch 0.078
