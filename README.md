@@ -15,8 +15,10 @@ routing and the whole sign-off run come next.
 
 ## Targets and results
 
-Figures come from commit `FIGURE_COMMIT`; each row names the run that gave
-it (records in [runs/](runs/)).
+Figures come from commit `fa2a957` ("Add the flow through placement and the CI
+targets"); each row names the run that gave it (records in [runs/](runs/)).
+Placed figures use ideal clocks and estimated wires, and rest on the SRAMs'
+typical-only timing views, so they are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -27,8 +29,8 @@ it (records in [runs/](runs/)).
 | coverage, lines / branches | 90% / 90% | 99.5% / 99.1% | [runs/mutants.rst](runs/mutants.rst) |
 | cells at first synthesis | plan 49,000, ceiling 98,000 | 83,179 | [runs/first_synthesis.rst](runs/first_synthesis.rst) |
 | utilization of the L at the floorplan | 54% | 54.2% | `make floorplan` |
-| setup at SS, placed, func | 0 ps (placement goal -55 ps) | PLACED_WNS | [runs/placement.rst](runs/placement.rst) |
-| state-metric loops at SS, placed | 0 ps | PLACED_LOOPS | [runs/placement.rst](runs/placement.rst) |
+| setup at SS, placed, func / shift | 0 ps (placement goal -55 ps) | +21 ps / +6,017 ps, no negative slack | [runs/placement.rst](runs/placement.rst) |
+| state-metric loops at SS, placed (forward, warm-up, backward) | 0 ps | +241, +256, +273 ps | [runs/placement.rst](runs/placement.rst) |
 | global route overflow | 0 | 0 | [runs/placement.rst](runs/placement.rst) |
 | clock, routing, DRC, LVS, IR, power | sign-off | not run yet | |
 
