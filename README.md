@@ -55,7 +55,7 @@ Yosys, Verilator, Icarus Verilog and Python 3 with docutils.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, bench with mutants and coverage, the flow through global placement, the early sign-off run and the own floorplan and reset checks |
+| `make ci` | the test command: model tests, bench with mutants and coverage, the four-state reset check, the flow through global placement with the own floorplan check, and the early sign-off run (about 35 minutes on 8 threads; it ends with a line `N passed, N failed`) |
 | `make synth`, `make floorplan`, `make place` | the flow's stages, each saving its database |
 | `make global-route` | one global route of the placed design, with its congestion map |
 | `make four-state` | the four-state reset check in Icarus |
