@@ -8,7 +8,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Standard cells
 # The grid is sized for at most 1.5% static drop per rail from the M9 straps.
 # With about 105 mW of logic (20% activity at SS) and the macros' 33 mW, the
-# worst cell of the first placement dropped 8 mV of 630 (1.3%).
+# placed design dropped 8.0 mV on VDD and 8.2 mV on VSS of 630 (1.3%).
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
@@ -28,12 +28,17 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
+# Macro grids keep a halo of 1 um, inside the 2 um in which rows are cut
+# (MACRO_ROWS_HALO), so that the core's M5 straps still reach the rails of
+# the first row beside a macro. With a 2 um halo those rails lost their vias,
+# and the cells under BM2 and BM3 dropped 30 mV on VSS.
+
 # Branch-metric SRAMs
 # 6 mW each on 1,556 um2, so their M5 straps are twice as dense as the
 # logic's. They reach M8 directly, because through the M6 straps alone the
 # farthest macro dropped 55 mV.
 define_pdn_grid -name bm_sram -macro -cells fakeram7_64x256 -voltage_domains CORE \
-  -orient {R0 MX} -halo {2.0 2.0 2.0 2.0}
+  -orient {R0 MX} -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid bm_sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 1.0
 add_pdn_connect -grid bm_sram -layers {M4 M5}
 add_pdn_connect -grid bm_sram -layers {M5 M6}
@@ -42,7 +47,7 @@ add_pdn_connect -grid bm_sram -layers {M5 M8} -cut_pitch 0.078
 # Forward-metric and neighbor SRAMs
 # 3 mW each on 281 um2, the densest load of the block.
 define_pdn_grid -name regfile -macro -cells fakeregfile_128x64 -voltage_domains CORE \
-  -orient {R0 MX} -halo {2.0 2.0 2.0 2.0}
+  -orient {R0 MX} -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid regfile -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.6
 add_pdn_connect -grid regfile -layers {M4 M5}
 add_pdn_connect -grid regfile -layers {M5 M6}
