@@ -252,8 +252,11 @@ while the logic behind it is in reset.
      - outcome
    * - core reset during an APB transfer
      - While ``apb_if`` sees the core in reset, it ends the transfer with
-       ``apb_pslverr`` and drops its request. After the reset every register
-       holds its reset value, however the transfer ended.
+       ``apb_pslverr`` and drops its request. A read that the core carried
+       out just before the reset may instead complete normally, and then
+       returns the value that the register held before the reset. After the
+       reset every register holds its reset value, however the transfer
+       ended.
    * - APB transfer that starts while ``apb_if`` sees the core in reset
      - Completes with ``apb_pslverr`` without reaching the core. The core's
        reset ends at least 16 ``clk`` cycles after ``rst_n`` rises, and

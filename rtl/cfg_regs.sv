@@ -383,20 +383,23 @@ module cfg_regs
   end
 
   // answer, held until the next access
+  // A core reset leaves the answer alone. apb_if may be sampling it when the
+  // reset arrives, and only hears of the reset two pclk cycles later, so
+  // clearing it here could complete a read with zero data and no error.
   logic answer_clk;
   logic [31:0] ack_rdata_q;
   logic ack_err_q;
 
   clock_gate u_answer_gate (
     .clk     (clk),
-    .enable  (access || rst),
+    .enable  (access),
     .test_en (test_en),
     .gclk    (answer_clk)
   );
 
   always_ff @(posedge answer_clk) begin
-    ack_rdata_q <= rst ? '0 : read_data;
-    ack_err_q <= !rst && refused;
+    ack_rdata_q <= read_data;
+    ack_err_q <= refused;
   end
 
   assign ack = ack_q;

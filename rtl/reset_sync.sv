@@ -25,9 +25,12 @@ module reset_sync #(
     logic [COUNT_WIDTH-1:0] hold_count;
     logic holding;
 
-    // holding is hold_count != 0 kept in its own flop, so the reset that
-    // leaves this domain is an OR of two flops that never switch in opposite
-    // directions on one edge, and cannot glitch.
+    // holding is hold_count != 0 kept in its own flop. The reset that leaves
+    // this domain is an OR of two flops, and it can glitch low for a moment
+    // when rst_n falls again exactly as the hold ends (released falls on the
+    // edge where holding falls). A receiving synchroniser may then see one
+    // cycle of release, in which at most one APB access is taken and then
+    // answered with an error.
     always_ff @(posedge clk) begin
       if (!released) begin
         hold_count <= COUNT_WIDTH'(HOLD_CYCLES);
