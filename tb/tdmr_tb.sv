@@ -108,6 +108,7 @@ module tdmr_tb;
   string case_folder = "tests/cases";
   bit failed = 1'b0;
   longint core_cycle = 0;
+  int core_period_ps = 1111;
 
   task automatic fail(input string reason);
     failed = 1'b1;
@@ -118,16 +119,15 @@ module tdmr_tb;
   // core clock from +period_ns
   initial begin : core_clock
     real period_ns;
-    int period_ps;
     period_ns = 1.111;
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       $display("note: no +period_ns, clk runs at %0.3f ns", period_ns);
     end
-    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    core_period_ps = $rtoi(period_ns * 1000.0 + 0.5);
     forever begin
-      #((period_ps / 2) * 1ps);
+      #((core_period_ps / 2) * 1ps);
       clk = 1'b1;
-      #((period_ps - period_ps / 2) * 1ps);
+      #((core_period_ps - core_period_ps / 2) * 1ps);
       clk = 1'b0;
     end
   end
@@ -1169,6 +1169,111 @@ module tdmr_tb;
              iteration, duration, refused, missed);
   endtask
 
+  // A read of NBR_OFFSET whose setup phase starts one pclk cycle after a
+  // reference time, with rst_n falling offset_ps after that time (not at all
+  // for a negative offset). Returns the times of the answering pclk edge and
+  // of the fall, both from the reference.
+  task automatic read_across_core_reset(input int offset_ps, output logic [31:0] data, output bit error,
+                                        output realtime answered, output realtime asserted);
+    realtime start;
+    bit completed;
+    answered = 0;
+    asserted = 0;
+    apb_lock.get(1);
+    @(posedge pclk);
+    #200ps;
+    start = $realtime;
+    fork
+      begin
+        apb_transfer(1'b0, NBR_OFFSET, 32'h0, 1'b0, data, error, completed);
+        answered = $realtime - 200ps - start;
+      end
+      begin
+        if (offset_ps >= 0) begin
+          #(offset_ps * 1ps);
+          rst_n = 1'b0;
+          asserted = $realtime - start;
+          repeat (3) @(posedge clk);
+          #100ps;
+          rst_n = 1'b1;
+        end
+      end
+    join
+    apb_lock.put(1);
+    if (!completed) begin
+      fail("read abandoned without an APB reset");
+    end
+  endtask
+
+  // rst_n falls at quarter-cycle steps from a pclk cycle before the read's
+  // setup phase to past its apb_pready. The misses are counted and the run
+  // fails after the sweep, so that one run shows every offset that fails.
+  task automatic core_reset_during_reads();
+    logic [31:0] value;
+    logic [31:0] data;
+    bit error;
+    realtime answered;
+    realtime asserted;
+    int span_ps;
+    int step_ps;
+    int resets;
+    int refused;
+    int after_fall;
+    int before_fall;
+    int misses;
+
+    // undisturbed read
+    write_ok(NBR_OFFSET, 32'h0000_005A);
+    read_across_core_reset(-1, data, error, answered, asserted);
+    if (error || data !== 32'h0000_005A) begin
+      fail($sformatf("undisturbed read of NBR_OFFSET gave %h, pslverr %b", data, error));
+    end
+    span_ps = int'(answered / 1ps);
+    step_ps = core_period_ps / 4;
+
+    resets = 0;
+    refused = 0;
+    after_fall = 0;
+    before_fall = 0;
+    misses = 0;
+    for (int offset_ps = 0; offset_ps <= span_ps + 8000; offset_ps += step_ps) begin
+      value = 32'(1 + (resets * 37) % 255);
+      write_ok(NBR_OFFSET, value);
+      read_across_core_reset(offset_ps, data, error, answered, asserted);
+      resets = resets + 1;
+
+      // refused, or the value from before the reset
+      if (error) begin
+        refused = refused + 1;
+      end else if (data !== value) begin
+        misses = misses + 1;
+        $display("rst_n %0d ps after the reference, answer at %0d ps: read of NBR_OFFSET gave %h without pslverr, written %h",
+                 offset_ps, int'(answered / 1ps), data, value);
+      end else if (answered >= asserted) begin
+        after_fall = after_fall + 1;
+      end else begin
+        before_fall = before_fall + 1;
+      end
+
+      idle_cycles(24);
+      read_after_core_reset(NBR_OFFSET, data);
+      shadow_reset();
+      if (data !== reset_value(NBR_OFFSET)) begin
+        fail($sformatf("NBR_OFFSET reads %h after a core reset %0d ps into a read", data, offset_ps));
+      end
+    end
+    check_registers("after core resets during reads");
+    $display("core reset during reads: %0d resets at %0d ps steps over %0d ps, %0d refused, %0d answered after rst_n fell, %0d before, %0d wrong",
+             resets, step_ps, span_ps + 8000, refused, after_fall, before_fall, misses);
+    if (misses > 0) begin
+      fail($sformatf("%0d of %0d reads met by a core reset completed without pslverr and with other data than written",
+                     misses, resets));
+    end
+    if (refused == 0 || before_fall == 0) begin
+      fail("the sweep of core resets did not reach from before the read to after it");
+    end
+  endtask
+
   // First accesses after rst_n rises, at shifting pclk phases.
   task automatic access_after_core_reset();
     logic [11:0] address;
@@ -1247,6 +1352,7 @@ module tdmr_tb;
 
   task automatic test_core_reset();
     core_reset_during_writes();
+    core_reset_during_reads();
     access_after_core_reset();
     core_reset_in_traffic();
     core_reset(8);
