@@ -26,7 +26,7 @@ RUN_OPENROAD = FLOW_HOME=$(FLOW_HOME) FLOW_RESULTS=$(FLOW_RESULTS) FLOW_REPORTS=
   QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit
 
 .PHONY: flow-inputs synth floorplan place global-route flow-ci \
-  check-floorplan check-floorplan-test flow-clean
+  check-floorplan check-floorplan-test flow-clean cts route layout
 
 # Flow inputs
 # ORFS reruns a stage when an input is newer than its result, so inputs are
@@ -67,6 +67,28 @@ global-route: place
 
 $(FLOW_BUILD)/congestion.png: $(FLOW_RESULTS)/3_place.odb flow/global_route.tcl
 	$(RUN_OPENROAD) -gui flow/global_route.tcl | tee $(FLOW_REPORTS)/global_route.txt
+
+# Clock tree, routing and the final stage, each saved by ORFS as a database
+# (4_cts, 5_1_grt, 5_route, 6_final), so that a run restarts from the stage
+# whose inputs changed.
+cts: place
+	$(ORFS) cts
+
+route: cts
+	$(ORFS) route
+
+# The files that sign-off reads: the synthesised netlist, the routed database
+# and the GDS.
+LEVEL_DIR := build/tdmr_detector
+layout: route
+	$(ORFS) finish
+	@mkdir -p $(LEVEL_DIR)
+	cp $(FLOW_RESULTS)/1_2_yosys.v $(LEVEL_DIR)/synth.v
+	cp $(FLOW_RESULTS)/6_final.odb $(LEVEL_DIR)/final.odb
+	cp $(FLOW_RESULTS)/6_final.gds $(LEVEL_DIR)/final.gds
+
+# Hand-off views of the routed database
+include flow/views.mk
 
 # Own floorplan check, and its bad input
 # The bad copy must fail for each planted fault, and for nothing else.
@@ -145,7 +167,7 @@ four-state-test:
 	@echo "the four-state check rejected the bad design"
 
 # The README's test command
-CI_STEPS := model-test function four-state four-state-test flow-ci early
+CI_STEPS := model-test function four-state four-state-test views-test flow-ci early
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

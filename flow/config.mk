@@ -10,13 +10,17 @@ export DESIGN_NICKNAME = tdmr_detector
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 export FLOW_INPUTS ?= $(PROJECT_ROOT)/build/flow/inputs
 export WORK_HOME   ?= $(PROJECT_ROOT)/build/flow/orfs
-export FLOW_VARIANT = base
+export FLOW_VARIANT ?= base
 FLOW_RESULTS := $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
 
 # Sources
 RTL_FILES := rtl/tdmr_pkg.sv $(filter-out rtl/tdmr_pkg.sv,$(sort $(patsubst $(PROJECT_ROOT)/%,%,$(wildcard $(PROJECT_ROOT)/rtl/*.sv))))
 export VERILOG_FILES = $(addprefix $(FLOW_INPUTS)/,$(RTL_FILES))
-export SDC_FILE      = $(FLOW_INPUTS)/constraints/func.sdc
+# The flow's SDC is func.sdc with scan_en left free (constraints/flow.sdc).
+# ORFS unsets SDC_FILE after synthesis, so the clock tree hook reads it under
+# a name of its own.
+export SDC_FILE      = $(FLOW_INPUTS)/constraints/flow.sdc
+export TDMR_FLOW_SDC = $(FLOW_INPUTS)/constraints/flow.sdc
 
 # Macros
 export ADDITIONAL_LEFS  = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
@@ -64,10 +68,34 @@ export PDN_TCL             = $(FLOW_INPUTS)/flow/pdn.tcl
 # It is left out to save the rounds.
 export PLACE_DENSITY          = 0.68
 export GPL_ROUTABILITY_DRIVEN = 0
+# Scan chains are stitched by placement once global placement is done, and
+# their order is written beside the reports.
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_INPUTS)/flow/scan_stitch.tcl
+export SCAN_CHAIN_FILE        = $(PROJECT_ROOT)/build/flow/reports/scan_chains.txt
+
+# Timing repair
+# Repair sees SS and FF together. The margins cover the difference between
+# the flow's parasitics and sign-off's extraction.
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN  = 15
+
+# Clock tree
+# flow/cts_pre.tcl builds the clk trunk from the west pin to the middle of the
+# lower bar and holds the SRAM clock pins off the tree; flow/cts_post.tcl
+# hangs them on the register tree, reads the SDC again with the tree built and
+# repairs timing. LVT buffers only.
+export PRE_CTS_TCL            = $(FLOW_INPUTS)/flow/cts_pre.tcl
+export POST_CTS_TCL           = $(FLOW_INPUTS)/flow/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Final report
+# The platform gives M8 and M9 no resistance, which stops the drop analysis.
+export PRE_FINAL_REPORT_TCL = $(FLOW_INPUTS)/flow/layer_rc.tcl
 
 # Reports
 # The project's own timing and floorplan reports replace the stock metrics,
@@ -94,4 +122,8 @@ $(FLOW_RESULTS)/1_1_yosys_canonicalize.rtlil: $(FLOW_INPUTS)/synth.settings
 $(FLOW_RESULTS)/2_1_floorplan.odb: $(FLOW_INPUTS)/floorplan.settings \
   $(FLOW_INPUTS)/flow/outline.tcl $(FLOW_INPUTS)/flow/pins.tcl $(FLOW_INPUTS)/flow/scan_swap.tcl
 $(FLOW_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_INPUTS)/flow/outline.tcl
-$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_INPUTS)/place.settings
+$(call stage_settings,cts,SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN SKIP_CTS_REPAIR_TIMING CTS_BUF_LIST)
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_INPUTS)/place.settings $(FLOW_INPUTS)/flow/scan_stitch.tcl
+$(FLOW_RESULTS)/4_1_cts.odb: $(FLOW_INPUTS)/cts.settings \
+  $(FLOW_INPUTS)/flow/cts_pre.tcl $(FLOW_INPUTS)/flow/cts_post.tcl
+$(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)/6_report.log: $(FLOW_INPUTS)/flow/layer_rc.tcl
