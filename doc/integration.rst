@@ -14,18 +14,20 @@ Slot and outline
 
 The block is an L with a bounding box of 1.6 wide to 1 high. The top-right
 corner, 40% of the width and 50% of the height, is a notch for the
-timing-recovery block. The outline follows the cell area of each synthesis
-and is fixed at RTL freeze. Until then the figures below are the first
-estimate, and the slot should be planned with this shape:
+timing-recovery block. The outline was sized for 54% utilization from the
+cell area of synthesis (scan flops included) and the macros, and is fixed at
+RTL freeze:
 
-======================  ============================================================
-item                    first estimate
-======================  ============================================================
-bounding box            232 x 145 um
-notch                   93 x 72 um, top right
-vertices (um)           (0, 0), (232, 0), (232, 73), (139, 73), (139, 145), (0, 145)
-area of the L           about 26,800 um2
-======================  ============================================================
+======================  ====================================================================
+item                    value
+======================  ====================================================================
+bounding box            261.792 x 163.620 um, 42,834 um2
+notch                   104.706 x 81.810 um, top right
+vertices (um)           (0, 0), (261.792, 0), (261.792, 81.810), (157.086, 81.810),
+                        (157.086, 163.620), (0, 163.620)
+area of the L           34,268 um2
+core area of the L      33,354 um2, 1.08 um inside every edge
+======================  ====================================================================
 
 Nothing of the block enters the notch on any layer: no cell, wire, strap, pin
 or fill. The LEF shows the L. Note that the kit's technology LEF defines no
@@ -196,10 +198,13 @@ port            use
 ==============  =====================================================================
 
 The block has two modes, ``func`` and ``shift``. In ``shift`` both clock
-ports run at 100 MHz from one tester source, in phase. The eight chains are
-balanced to within one flop, at about 750 flops each by the first estimate of
-6,000 flops. The ``pclk`` flops are at the head of one chain behind a lockup
-latch.
+ports run at 100 MHz from one tester source, in phase. The 7,466 scan flops
+form eight chains of 933 or 934 flops, stitched by placement. Chain 0 starts
+with the 81 ``pclk`` flops, then a lockup latch that is open while ``pclk``
+is low, then ``clk`` flops. The scan flops have only an inverted output, so
+each stage inverts: a bit shifted in at ``scan_in[k]`` leaves ``scan_out[k]``
+inverted once per flop of the chain. The chain order is written by the flow
+with the layout.
 
 Power
 -----

@@ -390,8 +390,11 @@ synchronous resets reach gated registers. The valid and window-index
 pipelines run on the ungated clock.
 
 Scan uses the kit's ``SDFHx*`` flops in eight chains balanced to within one
-flop and stitched by placement. The ``pclk`` flops are at the head of one
-chain behind a lockup latch. ``scan_out`` is tied low in the RTL.
+flop. The flow swaps each flop for its scan twin after the floorplan and
+stitches the chains by placement after global placement, so ``scan_out`` is
+tied low in the RTL and joined to the chains in the layout. The ``pclk``
+flops are at the head of chain 0 behind a lockup latch (``DLLx1``, open while
+``pclk`` is low). No chain ends on the first stage of a synchroniser.
 
 Units and pipeline
 ------------------
@@ -558,20 +561,21 @@ takes 20% of the box, so with the cell area ``A_cells`` and the macro area
     H   = sqrt(A_L / (0.8 * 1.6))
     W   = 1.6 * H,   notch 0.4 * W by 0.5 * H
 
-The first estimate takes 49,000 cells at about 0.15 um2 each:
+The first estimate took 49,000 cells at about 0.15 um2 each. Synthesis gave
+84,469 cells, so the outline was sized again from the synthesised cell area
+with the scan flops, and it is this one that RTL freeze fixes:
 
-===========================  ===================
-quantity                     first estimate
-===========================  ===================
-cell area                    7,400 um2
-macro area                   7,067 um2
-core area of the L           26,790 um2
-bounding box                 231.5 x 144.7 um
-notch                        92.6 x 72.3 um
-===========================  ===================
+===========================  ===================  ============================
+quantity                     first estimate       synthesis (84,469 cells)
+===========================  ===================  ============================
+macro area                   7,067 um2            7,067 um2
+core area of the L           26,790 um2           33,354 um2
+bounding box                 231.5 x 144.7 um     261.792 x 163.620 um
+notch                        92.6 x 72.3 um       104.706 x 81.810 um
+===========================  ===================  ============================
 
-We round this to 232 x 145 um with a 93 x 72 um notch. The outline is redone
-from the cell area of each synthesis until RTL freeze fixes it.
+The box's sides are rounded to the placement grid, and the core keeps
+1.08 um inside every edge of the L, the notch's edges included.
 
 The die is drawn as the L itself, with six vertices. If a tool cannot take the
 polygon, the die is the bounding box with the notch blocked, and the hand-off
@@ -634,8 +638,8 @@ Clocking
 --------
 
 ``clk`` enters on the west edge. A root buffer near the pin drives a trunk to
-the middle of the lower bar, and the tree spreads from there to about 6,000
-flops, the clock gates and the ten clock pins of the seven macros. The SRAM
+the middle of the lower bar, and the tree spreads from there to the 7,385
+``clk`` flops, the 101 clock gates and the ten clock pins of the seven macros. The SRAM
 clock pins are taken off the net before clock tree synthesis and joined to the
 register tree afterwards, so that they are balanced with their flops. Clock
 wires are estimated on M5, and every clock buffer is LVT.

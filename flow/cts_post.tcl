@@ -1,0 +1,119 @@
+# After the tree builder: SRAM clocks, the SDC again, and timing repair
+
+set block [ord::get_db_block]
+
+proc tdmr_clock_leaves {net} {
+  # Nets below this one, through the tree's buffers, that clock registers.
+  set leaves {}
+  set queue [list $net]
+  while {$queue ne {}} {
+    set queue [lassign $queue current]
+    set registers 0
+    foreach it [$current getITerms] {
+      if {[$it isOutputSignal]} {
+        continue
+      }
+      set inst [$it getInst]
+      set master [$inst getMaster]
+      if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+        incr registers
+      } elseif {[regexp {^(BUF|INV)} [$master getName]]} {
+        set out [$inst findITerm Y]
+        if {[$out getNet] ne "NULL"} {
+          lappend queue [$out getNet]
+        }
+      }
+    }
+    if {$registers > 0} {
+      lappend leaves $current
+    }
+  }
+  return $leaves
+}
+
+# SRAM clock pins on the register tree
+# Each SRAM gets a clock buffer of its own beside its clock pins. It is fed
+# from the net one level above the ungated leaf that passes nearest to the
+# SRAM (measured to the leaf's closest register), so that the SRAM buffer
+# stands in for a leaf buffer. The branch-metric SRAMs sit up to 84 um from
+# the nearest ungated register: fed from the leaf itself they were clocked
+# about 110 ps after the registers' median, which cost 9,000 hold buffers.
+if {![info exists ::tdmr_sram_clocks]} {
+  utl::error FLW 962 "flow/cts_pre.tcl did not run: no SRAM clock pins recorded."
+}
+set sram_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set sram_pins {}
+foreach entry $::tdmr_sram_clocks {
+  lassign $entry inst_name pin_name net_name
+  dict lappend sram_pins $inst_name [list $pin_name $net_name]
+}
+dict for {inst_name pins} $sram_pins {
+  set inst [$block findInst $inst_name]
+  set net [$block findNet [lindex $pins 0 1]]
+  set leaves [tdmr_clock_leaves $net]
+  if {$leaves eq {}} {
+    utl::error FLW 963 "No register leaf under [$net getName] for $inst_name."
+  }
+  set pin_box [[$inst findITerm [lindex $pins 0 0]] getBBox]
+  set px [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set py [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    foreach sink [$leaf getITerms] {
+      if {[$sink isOutputSignal] || ![[[$sink getInst] getMaster] isSequential]} {
+        continue
+      }
+      lassign [[$sink getInst] getLocation] x y
+      set distance [expr {abs($x - $px) + abs($y - $py)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+  }
+
+  set feed $best
+  foreach leaf_pin [$best getITerms] {
+    if {[$leaf_pin isOutputSignal]} {
+      set leaf_driver [$leaf_pin getInst]
+      if {[regexp {^BUF} [[$leaf_driver getMaster] getName]]} {
+        set feed [[$leaf_driver findITerm A] getNet]
+      }
+    }
+  }
+
+  # The pins are on the macro's west edge, so the buffer goes just west of them.
+  set buffer_name "[string map {/ _ \\ {} [ _ ] _ . _} $inst_name]_clkbuf"
+  set buffer [odb::dbInst_create $block $sram_buffer_master $buffer_name]
+  $buffer setLocation [expr {$px - 3000}] $py
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $feed
+  set sram_clock [odb::dbNet_create $block "${buffer_name}_net"]
+  $sram_clock setSigType CLOCK
+  [$buffer findITerm Y] connect $sram_clock
+  foreach pin $pins {
+    [$inst findITerm [lindex $pin 0]] connect $sram_clock
+  }
+  utl::info FLW 965 "$inst_name: clock buffer $buffer_name on [$feed getName], above [$best getName], nearest register [expr {$best_distance / 1000.0}] um away."
+}
+
+# Port budgets follow the tree: the SDC is read again with the tree built,
+# so that at_mean_arrival measures the propagated clocks.
+set ::clock_tree_built 1
+source $::env(TDMR_FLOW_SDC)
+estimate_parasitics -placement
+report_clock_skew -setup
+report_clock_skew -hold
+report_worst_slack -max
+report_worst_slack -min
+
+repair_timing_helper
+set result [catch { detailed_placement } msg]
+if {$result != 0} {
+  error "Detailed placement after the tree's timing repair failed: $msg"
+}
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min

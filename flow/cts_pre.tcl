@@ -1,0 +1,60 @@
+# Clock tree preparation, before the tree builder
+
+# Clock wires are estimated on M5, where the tree is routed, and not with the
+# platform's average layer.
+set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# Trunk of clk
+# The clk port is on the west edge at mid-height of the lower bar. A root
+# buffer beside the pin and two trunk buffers carry the clock along the lower
+# bar to its middle, where the tree builder starts from. Every sink of clk
+# moves to the trunk's last net.
+set trunk_master [$db findMaster BUFx16f_ASAP7_75t_L]
+set trunk_points {{2.0 41.0} {65.0 41.0} {128.0 41.0}}
+set clk_net [$block findNet clk]
+set sinks [$clk_net getITerms]
+set driven $clk_net
+set index 0
+foreach point $trunk_points {
+  lassign $point x y
+  set buffer [odb::dbInst_create $block $trunk_master clk_trunk_buf_$index]
+  $buffer setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $driven
+  set driven [odb::dbNet_create $block clk_trunk_$index]
+  $driven setSigType CLOCK
+  [$buffer findITerm Y] connect $driven
+  incr index
+}
+foreach it $sinks {
+  $it disconnect
+  $it connect $driven
+}
+utl::info FLW 960 "clk trunk: [llength $trunk_points] buffers to ([lindex $trunk_points end]), [llength $sinks] sinks moved to [$driven getName]."
+
+# SRAM clock pins
+# The tree builder would put the SRAMs on a tree of their own, balanced apart
+# from the registers. Their clock pins leave the clock net here, and
+# flow/cts_post.tcl hangs each on the nearest leaf of the register tree.
+set ::tdmr_sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach it [$inst getITerms] {
+    if {[[$it getMTerm] getSigType] ne "CLOCK" && ![string match *clk [[$it getMTerm] getName]]} {
+      continue
+    }
+    set net [$it getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    lappend ::tdmr_sram_clocks [list [$inst getName] [[$it getMTerm] getName] [$net getName]]
+    $it disconnect
+  }
+}
+utl::info FLW 961 "[llength $::tdmr_sram_clocks] SRAM clock pins held off the tree."
