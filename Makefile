@@ -114,13 +114,37 @@ check-floorplan-test:
 	fi
 	@echo "check_floorplan rejected each planted fault"
 
+# Scan shift simulation, and its bad input
+# CI flushes the chains of the globally placed netlist, and make signoff those
+# of the routed one.
+SCAN_CHAINS  := $(FLOW_REPORTS)/scan_chains.txt
+SCAN_NETLIST ?= $(FLOW_BUILD)/scan/3_3_place_gp.v
+
+$(FLOW_BUILD)/scan/%.v: $(FLOW_RESULTS)/%.odb tests/scan/write_netlist.tcl
+	@mkdir -p $(@D)
+	SCAN_DB=$< SCAN_NETLIST=$@ $(RUN_OPENROAD) tests/scan/write_netlist.tcl
+
+.PHONY: check-scan check-scan-test
+check-scan: $(SCAN_NETLIST)
+	python3 tests/scan/run.py $(SCAN_NETLIST) $(SCAN_CHAINS) build/scan/check
+
+check-scan-test: $(SCAN_NETLIST)
+	@mkdir -p build/scan/bad
+	python3 tests/cases/scan_bad/make_bad_netlist.py $(SCAN_NETLIST) $(SCAN_CHAINS) build/scan/bad/bad.v
+	@if python3 tests/scan/run.py build/scan/bad/bad.v $(SCAN_CHAINS) build/scan/bad > build/scan/bad/check.log 2>&1; then \
+	  echo "the scan check passed the bad netlist"; exit 1; fi
+	@grep '^FAIL' build/scan/bad/check.log | cut -d: -f1 | diff - tests/cases/scan_bad/expected.txt || \
+	  { echo "the scan check failed the bad netlist for other reasons:"; grep '^FAIL' build/scan/bad/check.log; exit 1; }
+	@echo "the scan check rejected the bypassed flop and nothing else"
+
 # CI: synthesis to global placement, then the placed design's checks
 # The checks are mostly single-threaded, so four run side by side on two
 # threads each.
 flow-ci: flow-inputs
 	$(ORFS) synth floorplan 3_3_place_gp
 	$(MAKE) --no-print-directory -j4 --output-sync=target NUM_CORES=2 \
-	  $(foreach mode,$(MODES),flow-check-$(mode)) check-floorplan check-floorplan-test
+	  $(foreach mode,$(MODES),flow-check-$(mode)) check-floorplan check-floorplan-test \
+	  check-scan check-scan-test
 
 flow-check-%:
 	MODE=$* $(RUN_OPENROAD) flow/flow_check.tcl

@@ -236,6 +236,7 @@ if {$tie_net ne "NULL"} {
 }
 
 if {[info exists ::env(SCAN_CHAIN_FILE)] && $::env(SCAN_CHAIN_FILE) ne ""} {
+  file mkdir [file dirname $::env(SCAN_CHAIN_FILE)]
   set out [open $::env(SCAN_CHAIN_FILE) w]
   foreach line $listing {
     puts $out [join $line " "]

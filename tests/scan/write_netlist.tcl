@@ -1,0 +1,3 @@
+# Verilog netlist of a database, for the scan check
+read_db $::env(SCAN_DB)
+write_verilog $::env(SCAN_NETLIST)
