@@ -32,12 +32,14 @@ proc tdmr_clock_leaves {net} {
 }
 
 # SRAM clock pins on the register tree
-# Each SRAM gets a clock buffer of its own beside its clock pins. It is fed
-# from the net one level above the ungated leaf that passes nearest to the
-# SRAM (measured to the leaf's closest register), so that the SRAM buffer
-# stands in for a leaf buffer. The branch-metric SRAMs sit up to 84 um from
-# the nearest ungated register: fed from the leaf itself they were clocked
-# about 110 ps after the registers' median, which cost 9,000 hold buffers.
+# Each SRAM gets a clock buffer of its own beside its clock pins, fed from the
+# ungated leaf net under its old clock net that passes nearest, measured to
+# the net's closest register. The branch-metric SRAMs sit up to 84 um from the
+# nearest ungated register, and their 25 fF clock pin on that wire made them
+# 280 ps later than the registers. Through the buffer the long wire carries
+# only a buffer input, and the SRAMs are clocked 90 to 130 ps after the
+# registers' median. Feeding the buffer one level higher up the tree gave
+# more hold buffers, not fewer.
 if {![info exists ::tdmr_sram_clocks]} {
   utl::error FLW 962 "flow/cts_pre.tcl did not run: no SRAM clock pins recorded."
 }
@@ -73,29 +75,19 @@ dict for {inst_name pins} $sram_pins {
     }
   }
 
-  set feed $best
-  foreach leaf_pin [$best getITerms] {
-    if {[$leaf_pin isOutputSignal]} {
-      set leaf_driver [$leaf_pin getInst]
-      if {[regexp {^BUF} [[$leaf_driver getMaster] getName]]} {
-        set feed [[$leaf_driver findITerm A] getNet]
-      }
-    }
-  }
-
   # The pins are on the macro's west edge, so the buffer goes just west of them.
   set buffer_name "[string map {/ _ \\ {} [ _ ] _ . _} $inst_name]_clkbuf"
   set buffer [odb::dbInst_create $block $sram_buffer_master $buffer_name]
   $buffer setLocation [expr {$px - 3000}] $py
   $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $feed
+  [$buffer findITerm A] connect $best
   set sram_clock [odb::dbNet_create $block "${buffer_name}_net"]
   $sram_clock setSigType CLOCK
   [$buffer findITerm Y] connect $sram_clock
   foreach pin $pins {
     [$inst findITerm [lindex $pin 0]] connect $sram_clock
   }
-  utl::info FLW 965 "$inst_name: clock buffer $buffer_name on [$feed getName], above [$best getName], nearest register [expr {$best_distance / 1000.0}] um away."
+  utl::info FLW 965 "$inst_name: clock buffer $buffer_name on [$best getName], nearest register [expr {$best_distance / 1000.0}] um away."
 }
 
 # Port budgets follow the tree: the SDC is read again with the tree built,
