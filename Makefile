@@ -190,6 +190,56 @@ four-state-test:
 	  echo "the four-state check passed a bad design"; exit 1; fi
 	@echo "the four-state check rejected the bad design"
 
+# Sign-off of the routed block
+# make signoff builds the layout from the sources, runs the sign-off command on
+# it, then the project's own checks of the final database and netlist and the
+# hand-off views. Every step runs even when one before it failed, and the
+# summary counts them.
+FINAL_DB   := $(FLOW_RESULTS)/6_final.odb
+FINAL_SPEF := $(FLOW_RESULTS)/6_final.spef
+SIGNOFF_RECORD ?= --record
+
+.PHONY: signoff signoff-run check-scan-final check-slvt check-pins check-port-clocks \
+  check-layout-test loop-paths
+
+signoff-run:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
+
+check-scan-final:
+	python3 tests/scan/run.py $(FLOW_RESULTS)/6_final.v $(SCAN_CHAINS) build/scan/final
+
+check-slvt:
+	CHECK_DB=$(FINAL_DB) $(RUN_OPENROAD) flow/check_slvt.tcl | tee $(FLOW_REPORTS)/slvt.txt
+
+check-pins:
+	CHECK_DB=$(FINAL_DB) $(RUN_OPENROAD) flow/check_pins.tcl | tee $(FLOW_REPORTS)/pins.txt
+
+check-port-clocks:
+	for corner in SS FF; do \
+	  CHECK_DB=$(FINAL_DB) SPEF=$(FINAL_SPEF) CORNER=$$corner $(RUN_OPENROAD) \
+	    flow/check_port_clocks.tcl | tee $(FLOW_REPORTS)/port_clocks_$$corner.txt || exit 1; \
+	done
+
+check-layout-test:
+	tests/cases/layout_bad/run.sh $(FINAL_DB) build/checks/bad
+
+loop-paths:
+	LOOP_DB=$(FINAL_DB) LOOP_SPEF=$(FINAL_SPEF) $(RUN_OPENROAD) flow/loop_paths.tcl \
+	  | tee $(FLOW_REPORTS)/loop_paths.txt
+
+SIGNOFF_STEPS := signoff-run check-scan-final check-slvt check-pins check-port-clocks \
+  check-layout-test loop-paths four-state views
+signoff: layout
+	@mkdir -p $(FLOW_REPORTS)
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "== $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
 # The README's test command
 CI_STEPS := model-test function four-state four-state-test views-test flow-ci early
 ci:
