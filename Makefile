@@ -199,8 +199,7 @@ FINAL_DB   := $(FLOW_RESULTS)/6_final.odb
 FINAL_SPEF := $(FLOW_RESULTS)/6_final.spef
 SIGNOFF_RECORD ?= --record
 
-.PHONY: signoff signoff-run check-scan-final check-slvt check-pins check-port-clocks \
-  check-layout-test loop-paths
+.PHONY: signoff signoff-run check-scan-final check-layout check-layout-test loop-paths
 
 signoff-run:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
@@ -208,27 +207,34 @@ signoff-run:
 check-scan-final:
 	python3 tests/scan/run.py $(FLOW_RESULTS)/6_final.v $(SCAN_CHAINS) build/scan/final
 
-check-slvt:
-	CHECK_DB=$(FINAL_DB) $(RUN_OPENROAD) flow/check_slvt.tcl | tee $(FLOW_REPORTS)/slvt.txt
+# Own checks of the final database: SLVT share, pins, the floorplan check
+# again, and the clock tree at the port registers at SS and FF
+check-layout: $(FLOW_REPORTS)/check_6_final.txt $(FLOW_REPORTS)/slvt_share.txt \
+  $(FLOW_REPORTS)/pins_final.txt $(FLOW_REPORTS)/port_clocks_SS.txt $(FLOW_REPORTS)/port_clocks_FF.txt
 
-check-pins:
-	CHECK_DB=$(FINAL_DB) $(RUN_OPENROAD) flow/check_pins.tcl | tee $(FLOW_REPORTS)/pins.txt
+$(FLOW_REPORTS)/slvt_share.txt: $(FINAL_DB) flow/check_slvt.tcl
+	@mkdir -p $(FLOW_REPORTS)
+	CHECK_DB=$< $(RUN_OPENROAD) flow/check_slvt.tcl | tee $@
 
-check-port-clocks:
-	for corner in SS FF; do \
-	  CHECK_DB=$(FINAL_DB) SPEF=$(FINAL_SPEF) CORNER=$$corner $(RUN_OPENROAD) \
-	    flow/check_port_clocks.tcl | tee $(FLOW_REPORTS)/port_clocks_$$corner.txt || exit 1; \
-	done
+$(FLOW_REPORTS)/pins_final.txt: $(FINAL_DB) flow/check_pins.tcl flow/outline.tcl
+	@mkdir -p $(FLOW_REPORTS)
+	CHECK_DB=$< $(RUN_OPENROAD) flow/check_pins.tcl | tee $@
+
+$(FLOW_REPORTS)/port_clocks_%.txt: $(FINAL_DB) $(FINAL_SPEF) flow/check_port_clocks.tcl flow/libs.tcl constraints/func.sdc
+	@mkdir -p $(FLOW_REPORTS)
+	CHECK_DB=$(FINAL_DB) SPEF=$(FINAL_SPEF) CORNER=$* MODE=func \
+	  $(RUN_OPENROAD) flow/check_port_clocks.tcl | tee $@
 
 check-layout-test:
-	tests/cases/layout_bad/run.sh $(FINAL_DB) build/checks/bad
+	FLOW_HOME=$(FLOW_HOME) OPENROAD=$(OPENROAD) THREADS=$(NUM_CORES) \
+	  tests/cases/layout_bad/run.sh $(FINAL_DB) $(FLOW_BUILD)/bad_layout
 
 loop-paths:
 	LOOP_DB=$(FINAL_DB) LOOP_SPEF=$(FINAL_SPEF) $(RUN_OPENROAD) flow/loop_paths.tcl \
 	  | tee $(FLOW_REPORTS)/loop_paths.txt
 
-SIGNOFF_STEPS := signoff-run check-scan-final check-slvt check-pins check-port-clocks \
-  check-layout-test loop-paths four-state views
+SIGNOFF_STEPS := signoff-run check-scan-final check-layout check-layout-test loop-paths \
+  four-state views
 signoff: layout
 	@mkdir -p $(FLOW_REPORTS)
 	@passed=0; failed=0; \

@@ -749,9 +749,26 @@ state-metric loop report            every path from a state-metric register to a
 SLVT share                          at most 35% of the cells of the final netlist
 floorplan and scan check            utilization of the L, keep-outs, pin sides, macro
                                     orientation, chains, routing layers
-clock tree report                   skew at the port registers and insertion delay
+pin check                           one pin for each port, the pin count of each edge and the
+                                    order along the south edge, on the final database
+clock tree report                   insertion delay and skew at the port registers at SS and
+                                    FF, reported only, because sign-off's clock check judges
+                                    them
 ==================================  ============================================================
 
 The block is one flat macro, so its sign-off timing is already the flat
 timing, and no separate flat run is needed. Results are recorded in
 ``runs/``.
+
+RTL freeze
+----------
+
+The RTL is frozen from the commit "Keep the APB answer through a core
+reset". That change came from a failing read sweep across a core reset, and
+the routed timing has asked for none so far. The outline of the "Floorplan"
+section, sized for 54% from the synthesised cells, is fixed with it.
+
+From here on an RTL change needs a reason from a timing report, a review
+finding or a failing test, and the record of the run that shows it goes in
+``runs/``. CI runs the testbench with its mutants on every change, and holds
+coverage at 90% of lines and of branches.
