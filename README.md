@@ -9,16 +9,18 @@ ASAP7, as one flat hard macro with seven SRAMs for an L-shaped slot.
 
 ![Placed layout](runs/placed.png)
 
-The design is **not signed off**. The RTL, the model and the testbench are
-complete and the design is placed on its L-shaped floorplan; clock tree,
-routing and the whole sign-off run come next.
+The design is **not signed off**. The RTL is frozen, the design is placed on
+its L-shaped floorplan with scan chains and a clock tree, and it is globally
+routed without overflow. Detailed routing, the GDS and the whole sign-off run
+are still open.
 
 ## Targets and results
 
-Figures come from commit `fa2a957` ("Add the flow through placement and the CI
-targets"); each row names the run that gave it (records in [runs/](runs/)).
-Placed figures use ideal clocks and estimated wires, and rest on the SRAMs'
-typical-only timing views, so they are estimates.
+Figures come from commit `a52f73f` ("Add make signoff and the clock tree
+record") with the flow run recorded in [runs/clock_tree.rst](runs/clock_tree.rst)
+and [runs/first_layout.rst](runs/first_layout.rst), except where a row names
+another run. Layout figures use the flow's own parasitic estimates and rest on
+the SRAMs' typical-only timing views, so they are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -27,24 +29,34 @@ typical-only timing views, so they are estimates.
 | bench runs against the model | all pass | 10 of 10 | `signoff --only bench` |
 | mutants caught, all / control | 85% / 70% | 100% / 85% | [runs/mutants.rst](runs/mutants.rst) |
 | coverage, lines / branches | 90% / 90% | 99.5% / 99.1% | [runs/mutants.rst](runs/mutants.rst) |
-| cells at first synthesis | plan 49,000, ceiling 98,000 | 83,179 | [runs/first_synthesis.rst](runs/first_synthesis.rst) |
+| cells at synthesis | plan 49,000, ceiling 98,000 | 83,428 | [runs/first_layout.rst](runs/first_layout.rst) |
 | utilization of the L at the floorplan | 54% | 54.2% | `make floorplan` |
-| setup at SS, placed, func / shift | 0 ps (placement goal -55 ps) | +21 ps / +6,017 ps, no negative slack | [runs/placement.rst](runs/placement.rst) |
-| state-metric loops at SS, placed (forward, warm-up, backward) | 0 ps | +241, +256, +273 ps | [runs/placement.rst](runs/placement.rst) |
-| global route overflow | 0 | 0 | [runs/placement.rst](runs/placement.rst) |
-| clock, routing, DRC, LVS, IR, power | sign-off | not run yet | |
+| scan | 8 chains, balanced | 8 chains of 933 or 934 flops, flushed in simulation of the placed netlist | `make check-scan` |
+| setup at SS, func, after global-route repair | 0 ps | -1.3 ps WNS, -1.3 ps TNS | [runs/first_layout.rst](runs/first_layout.rst) |
+| hold, SS and FF together, after global-route repair | 0 ps | +15 ps (the repair margin) | [runs/first_layout.rst](runs/first_layout.rst) |
+| clock insertion delay at SS, median register | about 300 ps | 533 ps | [runs/clock_tree.rst](runs/clock_tree.rst) |
+| SLVT share of cells | at most 35% | 14.5% after the clock tree | `flow/check_slvt.tcl` on `4_1_cts.odb` |
+| global route overflow | 0 | 0 | [runs/first_layout.rst](runs/first_layout.rst) |
+| state-metric loops at SS (forward, warm-up, backward) | 0 ps, no exception | +241, +256, +273 ps when placed; not yet reported on the routed design | [runs/placement.rst](runs/placement.rst) |
+| detailed routing, DRC, LVS, IR, power, sign-off slack | sign-off | not reached yet | [runs/first_layout.rst](runs/first_layout.rst) |
 
 ## What is closed and what is open
 
 Closed: the specification and interface description, the review of the plan
 ([doc/design_review.rst](doc/design_review.rst)), the bit-exact model, every
 RTL unit at full size, the testbench with its ten runs, mutants and coverage,
-the four-state reset check, constraints for `func` and `shift`, and the flow
-through placement with one global route.
+the four-state reset check, constraints for `func` and `shift`, RTL freeze
+(see the specification), scan stitching with its shift simulation, the clock
+tree, global routing, the `make layout` and `make signoff` targets, the own
+checks of the final database (SLVT share, pins, port-register clocks) with
+their bad inputs, and the hand-off view targets with the LEF check.
 
-Open: scan stitching, clock tree, routing, GDS and the whole sign-off run;
-hold at FF; the hand-off views. The cell count is 70% above the plan's
-estimate, so the outline grew to fit it at 54%. The open items stand in
+Open: detailed routing, the GDS and therefore the whole sign-off run, the
+loop-path report on the routed design, the hand-off views themselves, and a
+run of `make signoff` from a clean checkout. Before detailed routing, the
+sign-off checks that need no routed wires (size, structure, crossings,
+placement, macros, equivalence, RTL match, gate-level simulation) passed on
+the globally routed database. The open items stand in
 [signoff/pending](signoff/pending).
 
 ## Using it
@@ -55,9 +67,11 @@ Yosys, Verilator, Icarus Verilog and Python 3 with docutils.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, bench with mutants and coverage, the four-state reset check, the flow through global placement with the own floorplan check, and the early sign-off run (about 35 minutes on 8 threads; it ends with a line `N passed, N failed`) |
-| `make synth`, `make floorplan`, `make place` | the flow's stages, each saving its database |
-| `make global-route` | one global route of the placed design, with its congestion map |
+| `make ci` | the test command: model tests, bench with mutants and coverage, the four-state reset check, the LEF check's bad input, the flow through global placement with the own floorplan check, the scan shift simulation and their bad inputs, and the early sign-off run (about 25 minutes on 6 threads; it ends with a line `N passed, N failed`) |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route` | the flow's stages, each saving its database |
+| `make layout` | the flow to GDS, and the files that sign-off reads in `build/tdmr_detector/` |
+| `make signoff` | `make layout`, then `signoff run` with `--record`, the own checks of the final database and netlist, the loop-path report, the four-state check and the hand-off views |
+| `make views` | the hand-off views in `build/views/`: GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC |
 | `make four-state` | the four-state reset check in Icarus |
 
 ## Layout of the repository
