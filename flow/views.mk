@@ -3,7 +3,7 @@
 VIEWS_DIR  ?= build/views
 VIEWS_WORK := build/views/work
 FINAL_DB   := $(FLOW_RESULTS)/6_final.odb
-SDC_VIEWS  := $(foreach mode,$(MODES),$(VIEWS_DIR)/$(mode).sdc)
+SDC_VIEWS  := $(foreach mode,$(MODES),$(VIEWS_DIR)/$(mode).sdc $(VIEWS_DIR)/$(mode)_resolved.sdc)
 VIEW_FILES := $(addprefix $(VIEWS_DIR)/tdmr_detector,.lef _ss.lib _ff.lib .v .spef .gds) $(SDC_VIEWS)
 
 .PHONY: views views-test
@@ -54,9 +54,15 @@ $(VIEWS_DIR)/tdmr_detector.gds: $(FLOW_RESULTS)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(SDC_VIEWS): $(VIEWS_DIR)/%.sdc: constraints/%.sdc
+$(foreach mode,$(MODES),$(VIEWS_DIR)/$(mode).sdc): $(VIEWS_DIR)/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
+
+$(foreach mode,$(MODES),$(VIEWS_DIR)/$(mode)_resolved.sdc): $(VIEWS_DIR)/%_resolved.sdc: \
+  constraints/%.sdc $(FINAL_DB) $(VIEWS_DIR)/tdmr_detector.spef flow/views_sdc.tcl
+	@mkdir -p $(@D) $(VIEWS_WORK)
+	VIEWS_MODE=$* VIEWS_DB=$(FINAL_DB) VIEWS_SPEF=$(VIEWS_DIR)/tdmr_detector.spef VIEWS_SDC_OUT=$@ \
+	  $(RUN_OPENROAD) flow/views_sdc.tcl | tee $(VIEWS_WORK)/sdc_$*.log
 
 # LEF check on its bad input
 # The faulty abstract must fail for each planted fault and for nothing else,
