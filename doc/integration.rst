@@ -225,19 +225,31 @@ and the SoC grid may then use 3% minus that figure.
 Hand-off views
 --------------
 
-The project's Makefile builds these views from the final database.
+``make views`` builds these from the final database into ``build/views/``.
 
-=====================  ========================================================================
-view                   content
-=====================  ========================================================================
-GDS                    the full layout of the L
-LEF                    the abstract: the L, pins, obstructions and the M9 supply pins
-Liberty                boundary timing in ``func`` at SS (0.63 V, 100 C) and FF (0.77 V, 0 C),
-                       with paths through the SRAMs as estimates, because those rest on
-                       typical-only views
-SDC                    the constraints of each mode, ``func`` and ``shift``
-netlist                the final Verilog netlist, with scan
-SPEF                   parasitics extracted from the final layout
-loop-path report       every path from a state-metric register to a state-metric register
-run records            ``runs/``, with the table of runs and a record of each deciding run
-=====================  ========================================================================
+==============================  ========================================================================
+file                            content
+==============================  ========================================================================
+``tdmr_detector.gds``           the full layout of the L
+``tdmr_detector.lef``           the abstract: the L drawn as two rectangles of obstruction on every
+                                layer, the signal pins and the M9 supply pins, nothing in the notch
+``tdmr_detector_ss.lib``        boundary timing in ``func`` at SS (0.63 V, 100 C)
+``tdmr_detector_ff.lib``        the same at FF (0.77 V, 0 C)
+``func.sdc``, ``shift.sdc``     the constraints of each mode as the block is signed off
+``*_resolved.sdc``              the same with each port budget written as a number, for timing the
+                                netlist without the sign-off command's ``sdc.tcl``
+``tdmr_detector.v``             the final netlist, with scan
+``tdmr_detector.spef``          parasitics extracted from the final layout
+==============================  ========================================================================
+
+The Liberty views are written one corner per session, from the ``func``
+constraints with no driving cell on the clock ports, because the top's own
+tree drives them. Their arcs keep the block's 5% OCV derate, so a top that
+derates the block again counts it twice. Paths through the SRAMs rest on
+their typical-only views and are estimates. ``scan_en`` and ``test_mode``
+are held in ``func``, so they have no arcs. The model's area is the cell area,
+not the area of the L.
+
+The loop-path report (every path from a state-metric register to a
+state-metric register, at SS with OCV) is written by ``make signoff`` with the
+run records in ``runs/``.
