@@ -199,7 +199,8 @@ FINAL_DB   := $(FLOW_RESULTS)/6_final.odb
 FINAL_SPEF := $(FLOW_RESULTS)/6_final.spef
 SIGNOFF_RECORD ?= --record
 
-.PHONY: signoff signoff-run check-scan-final check-layout check-layout-test loop-paths
+.PHONY: signoff signoff-run check-scan-final check-layout check-layout-test loop-paths \
+  loop-paths-test
 
 signoff-run:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
@@ -233,8 +234,19 @@ loop-paths:
 	LOOP_DB=$(FINAL_DB) LOOP_SPEF=$(FINAL_SPEF) $(RUN_OPENROAD) flow/loop_paths.tcl \
 	  | tee $(FLOW_REPORTS)/loop_paths.txt
 
+# The loop report must reject the same database with a false path on one
+# loop register.
+loop-paths-test:
+	@mkdir -p $(FLOW_BUILD)/bad_loop
+	@if LOOP_EXTRA_SDC=tests/cases/loop_bad/false_path.sdc LOOP_DB=$(FINAL_DB) LOOP_SPEF=$(FINAL_SPEF) \
+	  $(RUN_OPENROAD) flow/loop_paths.tcl > $(FLOW_BUILD)/bad_loop/check.log 2>&1; then \
+	  echo "the loop report passed a false path on a loop register"; exit 1; fi
+	@grep -q -F -f tests/cases/loop_bad/expected.txt $(FLOW_BUILD)/bad_loop/check.log || \
+	  { echo "the loop report failed the bad input for another reason"; exit 1; }
+	@echo "the loop report rejected the false path"
+
 SIGNOFF_STEPS := signoff-run check-scan-final check-layout check-layout-test loop-paths \
-  four-state views
+  loop-paths-test four-state views
 signoff: layout
 	@mkdir -p $(FLOW_REPORTS)
 	@passed=0; failed=0; \
