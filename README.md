@@ -7,7 +7,7 @@ values of both adjacent tracks into account. It takes two equalized samples a
 cycle and sends two 6-bit LLRs a cycle to the LDPC decoder, at 900 MHz on
 ASAP7, as one flat hard macro with seven SRAMs for an L-shaped slot.
 
-![Placed layout](runs/placed.png)
+![Layout after global routing](runs/layout.png)
 
 The design is **not signed off**. The RTL is frozen, the design is placed on
 its L-shaped floorplan with scan chains and a clock tree, and it is globally
