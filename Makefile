@@ -87,6 +87,12 @@ layout: route
 	cp $(FLOW_RESULTS)/6_final.odb $(LEVEL_DIR)/final.odb
 	cp $(FLOW_RESULTS)/6_final.gds $(LEVEL_DIR)/final.gds
 
+# Picture of a database for runs/ (make picture PICTURE_DB=...)
+PICTURE_DB ?= $(FLOW_RESULTS)/5_1_grt.odb
+.PHONY: picture
+picture:
+	PICTURE_DB=$(PICTURE_DB) PICTURE=$(CURDIR)/runs/layout.png $(RUN_OPENROAD) -gui flow/picture.tcl
+
 # Hand-off views of the routed database
 include flow/views.mk
 

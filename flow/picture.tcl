@@ -1,5 +1,6 @@
 # Picture of a database for the run records, with the clock nets drawn
 
+read_db $::env(PICTURE_DB)
 set block [ord::get_db_block]
 gui::fit
 gui::set_display_controls "*" visible false
