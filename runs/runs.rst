@@ -2,10 +2,12 @@ Runs
 ====
 
 One row for each run of the flow that decided something. Slacks are at SS
-with 5% OCV and 27 ps of setup uncertainty, ideal clocks, wires estimated from
-placement; hold is read before the clock tree. Areas are cell areas from the
-flow's own report. No run has been routed in detail yet, so there is no DRC
-count.
+with 5% OCV and 27 ps of setup uncertainty. Up to placement they use ideal
+clocks and wires estimated from placement, and hold is read before the clock
+tree. From the clock tree on, clocks are propagated, hold is repaired at SS
+and FF together, and wires are estimated from placement or from the global
+route. Areas are the flow's cell areas with taps and macros. No run has
+finished detailed routing yet, so there is no DRC count.
 
 =============================  ==================  ==========  ========  =========  ========  =====  ==========
 run                            stage reached       WNS (ps)    TNS (ps)  hold (ps)  overflow  DRC    area (um2)
@@ -14,6 +16,8 @@ first synthesis                synthesis           not timed   --        --     
 placement 1                    global route        -28         -803      +11        0         --     18,155
 placement 2                    global route        +21         0         +10        0         --     18,247
 placement 3                    global route        +21         0         +10        0         --     18,247
+layout 1, clock tree           clock tree          +2.7        0         +6.3       --        --     19,250
+layout 1, global route         detailed route      -1.3        -1.3      +15.0      0         --     19,317
 =============================  ==================  ==========  ========  =========  ========  =====  ==========
 
 Placement 1 ran on the RTL before the target terms were pipelined, and
@@ -25,3 +29,9 @@ came out with the same figures as placement 2.
 The records are in ``first_synthesis.rst``, ``placement.rst``,
 ``acs_loop_synthesis.rst`` and ``mutants.rst``. ``placed.png`` is the placed
 layout of placement 3 and ``congestion.png`` its global-route congestion.
+
+Layout 1 is the run of ``clock_tree.rst`` and ``first_layout.rst``, on
+commit "Add make signoff and the clock tree record", from a fresh synthesis
+after the change to the answer register. Its detailed routing had not
+converged when it was stopped (``first_layout.rst``). ``layout.png`` is its
+globally routed database, drawn by ``make picture``.
