@@ -60,13 +60,23 @@ SRAM inputs             61
 others                  996
 ======================  =======
 
-So the scan chains, not the SRAM clocks, take almost all of them. Each
-``QN`` to ``SI`` hop has no logic, and the FF corner's hold time of the scan
-input, the 15 ps hold margin and the register skew (about 60 ps between the
-10th and 90th percentile) leave nearly every hop one buffer short. Stitching
-the chains in the order of their clock leaves after the tree, instead of by
-placement alone, would cut the skew part and is the next change to try. The
-chains must meet hold in shift mode too, so part of this cost stays.
+So the scan chains, not the SRAM clocks, take almost all of them. With
+ideal clocks the ``QN`` to ``SI`` hops of the placed design meet hold at FF
+by at least 15.2 ps (3,001 scan inputs read), for example::
+
+    29.85   29.85 v nbr_data_q[16]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+     0.05   29.90 v nbr_data_q[14]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)
+     8.00    8.00   clock uncertainty
+     2.65   10.65   library hold time
+            19.25   slack (MET)
+
+The chains are stitched by placement before the tree exists, so neighbours in
+a chain often sit on different leaves or behind different clock gates, and
+the skew between them (about 60 ps between the 10th and 90th percentile of
+the registers) eats that slack and the 15 ps margin. A repair with a 5 ps
+margin from the same placement still took 8,242 buffers and left -3.4 ps.
+Stitching again after the tree, in the order of the clock leaves, is the next
+change to try.
 
 Slack
 -----
