@@ -8,6 +8,14 @@ recorded in ``clock_tree.rst``. Figures are at SS with 5% OCV from the flow's
 own estimates unless a line says otherwise. They rest on the SRAMs'
 typical-only timing views, so they are estimates.
 
+The flow scripts are those of commit "Add make signoff and the clock tree
+record", with one difference in how the run got there. Its placement stages
+read ``constraints/flow.sdc`` while ``scan_en`` still had a 400 ps input
+delay. That budget made the tree's repair chase the scan enable of the
+``pclk`` flops (-120 ps at ``u_apb_if/addr_q[9]``), so we set it to 0 and
+restarted from the clock tree, and the tree's and global route's repairs ran
+with 0 ps. A build from a clean checkout uses 0 ps from synthesis on.
+
 Global route
 ------------
 
@@ -59,11 +67,35 @@ on the routed database shows the same.
 Detailed route
 --------------
 
-The router's first pass over the whole block took 64 minutes on 8 threads,
-with a peak of 30.6 GB, and left 40,931 violations, most of them on M2::
+Detailed routing ran on 8 threads and did not finish within the working
+session, which stopped it. The first pass over the whole block left 40,931
+violations, most of them on M2, and the second pass cut them to 7,730:
 
-    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5
-    Metal Spacing       81      0    913      0   3091      0    720      0    237
-    Recheck             16      0   5011      0   3335      0   1494      0    193
-    Short                0      1   3386     99    955     20    919     87    391
-    eolKeepOut           0      0  11088      0   1533      0   1852      0    920
+=========  =============  ==========  ================
+pass       elapsed (min)  violations  peak memory (GB)
+=========  =============  ==========  ================
+first      64             40,931      30.6
+second     84             7,730       34.4
+=========  =============  ==========  ================
+
+::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+    Metal Spacing       50    144      0   1552      0    221      0     16
+    Short                0    416     12    283      2    261      2      5
+    eolKeepOut           0   2241      0    378      0    524      0     45
+
+So there is no routed database, no GDS and no sign-off run of the layout
+yet. The router is converging, but at this pace a full route takes about
+four hours on 8 threads. Three changes should shorten it, and each can be
+judged before detailed routing:
+
+- Stitch the scan chains again after the tree, in the order of the clock
+  leaves, to remove most of the 7,984 hold buffers on scan inputs
+  (``clock_tree.rst``), a tenth of all cells.
+- Set the global router's layer adjustments in ``PRE_GLOBAL_ROUTE_TCL``. A
+  trial that passed them in ``FASTROUTE_TCL`` at global route changed nothing,
+  because the flow reads that file only at the floorplan and keeps the
+  adjustments in the database.
+- Spread the densest region, the west and middle of the lower bar
+  (``layout.png``), where the cells stand closest.

@@ -38,7 +38,8 @@ the SRAMs' typical-only timing views, so they are estimates.
 | SLVT share of cells | at most 35% | 14.5% after the clock tree | `flow/check_slvt.tcl` on `4_1_cts.odb` |
 | global route overflow | 0 | 0 | [runs/first_layout.rst](runs/first_layout.rst) |
 | state-metric loops at SS (forward, warm-up, backward) | 0 ps, no exception | +241, +256, +273 ps when placed; not yet reported on the routed design | [runs/placement.rst](runs/placement.rst) |
-| detailed routing, DRC, LVS, IR, power, sign-off slack | sign-off | not reached yet | [runs/first_layout.rst](runs/first_layout.rst) |
+| detailed routing | no violation | unfinished: 40,931 violations after the first pass, 7,730 after the second | [runs/first_layout.rst](runs/first_layout.rst) |
+| DRC, LVS, IR, power, sign-off slack | sign-off | not reached yet | |
 
 ## What is closed and what is open
 
@@ -51,7 +52,9 @@ tree, global routing, the `make layout` and `make signoff` targets, the own
 checks of the final database (SLVT share, pins, port-register clocks) with
 their bad inputs, and the hand-off view targets with the LEF check.
 
-Open: detailed routing, the GDS and therefore the whole sign-off run, the
+Open: detailed routing, which was converging (40,931 violations after its
+first pass, 7,730 after its second) when the session stopped it, the GDS and
+therefore the whole sign-off run, the
 loop-path report on the routed design, the hand-off views themselves, and a
 run of `make signoff` from a clean checkout. Before detailed routing, the
 sign-off checks that need no routed wires (size, structure, crossings,
@@ -67,7 +70,7 @@ Yosys, Verilator, Icarus Verilog and Python 3 with docutils.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, bench with mutants and coverage, the four-state reset check, the LEF check's bad input, the flow through global placement with the own floorplan check, the scan shift simulation and their bad inputs, and the early sign-off run (about 25 minutes on 6 threads; it ends with a line `N passed, N failed`) |
+| `make ci` | the test command: model tests, bench with mutants and coverage, the four-state reset check, the LEF check's bad input, the flow through global placement with the own floorplan check, the scan shift simulation and their bad inputs, and the early sign-off run (23 minutes on 6 threads on a clean clone; it ends with a line `N passed, N failed`) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route` | the flow's stages, each saving its database |
 | `make layout` | the flow to GDS, and the files that sign-off reads in `build/tdmr_detector/` |
 | `make signoff` | `make layout`, then `signoff run` with `--record`, the own checks of the final database and netlist, the loop-path report, the four-state check and the hand-off views |
