@@ -95,3 +95,23 @@ in the ``bmu`` clamp stage (``u_bmu/bit_position[1].lane[7].clamped_p4``).
 The clock gates' clock pins are about 330 ps ahead of the registers that
 drive their enables (``u_bmu/valid_p4`` at 569 ps against ``u_gate_p5`` at
 196 ps), which those enable paths absorb.
+
+State-metric loops
+------------------
+
+``flow/loop_paths.tcl`` read ``4_cts.odb`` at SS with wires estimated from
+placement (the routed SPEF does not exist yet). Every loop keeps all 88
+endpoints timed and meets setup, with +240 ps in the forward recursion,
++73 ps in the warm-up and +221 ps in the backward one. The warm-up loop had
++256 ps when placed. Its worst path now runs through two buffers that the
+placement repair put on a metric's fanout (``place7765``, ``place7764``,
+150 ps together), and its clock gate ``ICGx1`` drives eight buffers with a
+101 ps slew::
+
+     77.33  633.65 v u_warmup/metrics_q[0]$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_L)
+     51.58  685.23 ^ u_warmup/_06751_/Y (INVx2_ASAP7_75t_SL)
+    102.03  787.27 ^ place7765/Y (BUFx2_ASAP7_75t_L)
+     50.64  837.91 ^ place7764/Y (BUFx3_ASAP7_75t_L)
+    ...
+                    73.18   slack (MET)
+

@@ -67,8 +67,8 @@ on the routed database shows the same.
 Detailed route
 --------------
 
-Detailed routing ran on 8 threads and did not finish within the working
-session, which stopped it. The first pass over the whole block left 40,931
+Detailed routing ran on 8 threads and was stopped before it finished. The
+first pass over the whole block left 40,931
 violations, most of them on M2, and the second pass cut them to 7,730:
 
 =========  =============  ==========  ================

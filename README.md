@@ -37,7 +37,7 @@ the SRAMs' typical-only timing views, so they are estimates.
 | clock insertion delay at SS, median register | about 300 ps | 533 ps | [runs/clock_tree.rst](runs/clock_tree.rst) |
 | SLVT share of cells | at most 35% | 14.5% after the clock tree | `flow/check_slvt.tcl` on `4_1_cts.odb` |
 | global route overflow | 0 | 0 | [runs/first_layout.rst](runs/first_layout.rst) |
-| state-metric loops at SS (forward, warm-up, backward) | 0 ps, no exception | +241, +256, +273 ps when placed; not yet reported on the routed design | [runs/placement.rst](runs/placement.rst) |
+| state-metric loops at SS (forward, warm-up, backward) | 0 ps, no exception | +240, +73, +221 ps after the clock tree, from estimated wires; not yet reported on the routed design | [runs/clock_tree.rst](runs/clock_tree.rst) |
 | detailed routing | no violation | unfinished: 40,931 violations after the first pass, 7,730 after the second | [runs/first_layout.rst](runs/first_layout.rst) |
 | DRC, LVS, IR, power, sign-off slack | sign-off | not reached yet | |
 
@@ -53,14 +53,13 @@ checks of the final database (SLVT share, pins, port-register clocks) with
 their bad inputs, and the hand-off view targets with the LEF check.
 
 Open: detailed routing, which was converging (40,931 violations after its
-first pass, 7,730 after its second) when the session stopped it, the GDS and
-therefore the whole sign-off run, the
-loop-path report on the routed design, the hand-off views themselves, and a
-run of `make signoff` from a clean checkout. Before detailed routing, the
-sign-off checks that need no routed wires (size, structure, crossings,
-placement, macros, equivalence, RTL match, gate-level simulation) passed on
-the globally routed database. The open items stand in
-[signoff/pending](signoff/pending).
+first pass, 7,730 after its second) when the run was stopped, the GDS and
+therefore the whole sign-off run, the loop-path report on the routed design,
+the hand-off views themselves, and a run of `make signoff` from a clean
+checkout. Before detailed routing, the sign-off checks that need no routed
+wires (size, structure, crossings, placement, macros, equivalence, RTL match,
+gate-level simulation) passed on the globally routed database. The open items
+stand in [signoff/pending](signoff/pending).
 
 ## Using it
 
