@@ -85,8 +85,9 @@ second     84             7,730       34.4
     Short                0    416     12    283      2    261      2      5
     eolKeepOut           0   2241      0    378      0    524      0     45
 
-So there is no routed database, no GDS and no sign-off run of the layout
-yet. The router is converging, but at this pace a full route takes about
+The third pass had covered half the block in 35 minutes when the run was
+stopped. So there is no routed database, no GDS and no sign-off run of the
+layout yet. The router is converging, but at this pace a full route takes about
 four hours on 8 threads. Three changes should shorten it, and each can be
 judged before detailed routing:
 
