@@ -212,7 +212,7 @@ signoff-run:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
 
 check-scan-final:
-	python3 tests/scan/run.py $(FLOW_RESULTS)/6_final.v $(SCAN_CHAINS) build/scan/final
+	python3 tests/scan/run.py $(FLOW_RESULTS)/6_final.v $(FLOW_REPORTS)/scan_chains_cts.txt build/scan/final
 
 # Own checks of the final database: SLVT share, pins, the floorplan check
 # again, and the clock tree at the port registers at SS and FF

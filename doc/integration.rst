@@ -199,12 +199,13 @@ port            use
 
 The block has two modes, ``func`` and ``shift``. In ``shift`` both clock
 ports run at 100 MHz from one tester source, in phase. The 7,466 scan flops
-form eight chains of 933 or 934 flops, stitched by placement. Chain 0 starts
+form eight chains of 933 or 934 flops, stitched by placement and then, with
+the clock tree built, ordered inside each chain by clock arrival. Chain 0 starts
 with the 81 ``pclk`` flops, then a lockup latch that is open while ``pclk``
 is low, then ``clk`` flops. The scan flops have only an inverted output, so
 each stage inverts: a bit shifted in at ``scan_in[k]`` leaves ``scan_out[k]``
 inverted once per flop of the chain. The chain order is written by the flow
-with the layout.
+with the layout (``scan_chains_cts.txt`` beside the flow's reports).
 
 Power
 -----

@@ -72,6 +72,9 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # their order is written beside the reports.
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_INPUTS)/flow/scan_stitch.tcl
 export SCAN_CHAIN_FILE        = $(PROJECT_ROOT)/build/flow/reports/scan_chains.txt
+# After the tree, flow/scan_restitch.tcl orders each chain by clock arrival
+# and writes the new order here.
+export SCAN_CHAIN_FILE_CTS    = $(PROJECT_ROOT)/build/flow/reports/scan_chains_cts.txt
 
 # Timing repair
 # Repair sees SS and FF together. The margins cover the difference between
@@ -92,6 +95,8 @@ export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# Global-route capacity by layer (flow/grt_pre.tcl)
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_INPUTS)/flow/grt_pre.tcl
 
 # Final report
 # The platform gives M8 and M9 no resistance, which stops the drop analysis.
@@ -125,5 +130,5 @@ $(FLOW_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_INPUTS)/flow/outline.tcl
 $(call stage_settings,cts,SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN SKIP_CTS_REPAIR_TIMING CTS_BUF_LIST)
 $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_INPUTS)/place.settings $(FLOW_INPUTS)/flow/scan_stitch.tcl
 $(FLOW_RESULTS)/4_1_cts.odb: $(FLOW_INPUTS)/cts.settings \
-  $(FLOW_INPUTS)/flow/cts_pre.tcl $(FLOW_INPUTS)/flow/cts_post.tcl
+  $(FLOW_INPUTS)/flow/cts_pre.tcl $(FLOW_INPUTS)/flow/cts_post.tcl $(FLOW_INPUTS)/flow/scan_restitch.tcl
 $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)/6_report.log: $(FLOW_INPUTS)/flow/layer_rc.tcl

@@ -95,6 +95,10 @@ dict for {inst_name pins} $sram_pins {
 set ::clock_tree_built 1
 source $::env(TDMR_FLOW_SDC)
 estimate_parasitics -placement
+
+# Scan chains in clock-arrival order, before hold repair sees them
+source $::env(FLOW_INPUTS)/flow/scan_restitch.tcl
+estimate_parasitics -placement
 report_clock_skew -setup
 report_clock_skew -hold
 report_worst_slack -max
