@@ -130,5 +130,6 @@ $(FLOW_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_INPUTS)/flow/outline.tcl
 $(call stage_settings,cts,SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN SKIP_CTS_REPAIR_TIMING CTS_BUF_LIST)
 $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_INPUTS)/place.settings $(FLOW_INPUTS)/flow/scan_stitch.tcl
 $(FLOW_RESULTS)/4_1_cts.odb: $(FLOW_INPUTS)/cts.settings \
-  $(FLOW_INPUTS)/flow/cts_pre.tcl $(FLOW_INPUTS)/flow/cts_post.tcl $(FLOW_INPUTS)/flow/scan_restitch.tcl
+  $(FLOW_INPUTS)/flow/cts_pre.tcl $(FLOW_INPUTS)/flow/cts_post.tcl $(FLOW_INPUTS)/flow/scan_restitch.tcl \
+  $(FLOW_INPUTS)/flow/port_clocks.tcl
 $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)/6_report.log: $(FLOW_INPUTS)/flow/layer_rc.tcl

@@ -99,6 +99,10 @@ estimate_parasitics -placement
 # Scan chains in clock-arrival order, before hold repair sees them
 source $::env(FLOW_INPUTS)/flow/scan_restitch.tcl
 estimate_parasitics -placement
+
+# Stream port registers at the mean clock arrival
+source $::env(FLOW_INPUTS)/flow/port_clocks.tcl
+estimate_parasitics -placement
 report_clock_skew -setup
 report_clock_skew -hold
 report_worst_slack -max

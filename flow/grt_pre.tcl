@@ -9,3 +9,21 @@
 set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-M7 0.25
+
+# Legalisation reach
+# The stage's own repair_design puts buffers on the Steiner trees of long
+# nets, and a tree may cross the notch, where there are no rows. Detailed
+# placement looks only 500 sites (27 um) and 100 rows (27 um) away by
+# default, and in the run of 2026-12-20 it failed on one such buffer
+# (DPL-0036). The stage calls detailed_placement without arguments, so
+# here it is given a reach of 60 um, which spans half the notch's width and
+# most of its height from any row.
+if {[info commands ::tdmr_detailed_placement_stock] eq ""} {
+  rename ::detailed_placement ::tdmr_detailed_placement_stock
+  proc ::detailed_placement {args} {
+    if {[lsearch -exact $args -max_displacement] < 0} {
+      lappend args -max_displacement 60
+    }
+    uplevel 1 [list ::tdmr_detailed_placement_stock {*}$args]
+  }
+}
