@@ -12,8 +12,8 @@ In the first version the init and load select stood in front of the 12
 state-metric subtractors in every instance. Its select flop drove 88 AND-OR
 gates, and with plain ABC (no buffering) that path had only 28 ps of slack
 while the loop itself had 357 ps. Copies of the select flop did not help,
-because Yosys merges them. We moved the select behind the subtractors in the
-two instances that never load (forward and warm-up) and kept it in front only
+because Yosys merges them. The select now stands behind the subtractors in the
+two instances that never load (forward and warm-up) and stays in front only
 in the backward instance, which must load the warm-up's metrics. The new
 parameter ``LOAD`` chooses the form.
 

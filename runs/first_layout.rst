@@ -12,9 +12,9 @@ The flow scripts are those of commit "Add make signoff and the clock tree
 record", with one difference in how the run got there. Its placement stages
 read ``constraints/flow.sdc`` while ``scan_en`` still had a 400 ps input
 delay. That budget made the tree's repair chase the scan enable of the
-``pclk`` flops (-120 ps at ``u_apb_if/addr_q[9]``), so we set it to 0 and
-restarted from the clock tree, and the tree's and global route's repairs ran
-with 0 ps. A build from a clean checkout uses 0 ps from synthesis on.
+``pclk`` flops (-120 ps at ``u_apb_if/addr_q[9]``), so it was set to 0 and
+the run restarted from the clock tree, and the tree's and global route's
+repairs ran with 0 ps. A build from a clean checkout uses 0 ps from synthesis on.
 
 Global route
 ------------
@@ -37,7 +37,7 @@ route 606 more, most of them on the scan inputs (``clock_tree.rst``).
 Sign-off checks on the globally routed database
 -----------------------------------------------
 
-Before detailed routing we ran the checks that do not need routed wires on a
+Before detailed routing, the checks that do not need routed wires ran on a
 copy of the configuration whose ``[files]`` point at ``5_1_grt.odb`` and the
 fresh synthesis (``signoff run ... --only size,structure,crossings,placement,
 macros,grid,equiv,rtl,gatesim -j 2``). This is no sign-off run, and the copy

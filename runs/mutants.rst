@@ -17,7 +17,7 @@ Four of them sat in the marker queue of ``nbr_delay``:
 
 No case had sent a marker through the back of a full queue to a sector whose
 lead sat on an edge of the usable window, and none had cleared ``RUN`` with a
-marker waiting and no beat to clock the flush. We added both to the generated
+marker waiting and no beat to clock the flush. Both are now in the generated
 cases: two groups of five one-window sectors whose markers pass through every
 slot with leads of 254 and 253, and a stale marker left queued across a
 ``RUN`` clear with both streams idle. The second run caught all four.

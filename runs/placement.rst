@@ -15,7 +15,7 @@ The first placement missed setup by 28 ps, all of it in one place::
 
 The target terms were formed from ``TARGET`` and ``PREDICTOR`` in one cycle:
 three 6 x 7 products, their sums and the rounding, about 1.38 ns at SS before
-placement. They feed ``bmu`` only once a sector opens, but we take no
+placement. They feed ``bmu`` only once a sector opens, but the project takes no
 multicycle exception inside one clock without a proof, so ``cfg_regs`` now
 forms them in three registered stages from the value being written. A sector
 whose first pair arrives in the cycle after the write still gets the new

@@ -80,11 +80,11 @@ Yosys, Verilator, Icarus Verilog and Python 3 with docutils.
 
 | folder | contents |
 |---|---|
-| `rtl/` | the design, one module per file; `macros/` holds our models of the two SRAM macros |
+| `rtl/` | the design, one module per file; `macros/` holds the project's models of the two SRAM macros |
 | `tb/` | the self-checking testbench; `tests/cases/` its generated stimulus and expected outputs |
 | `model/` | the bit-exact reference model and the case generator |
 | `constraints/` | SDC for `func` and `shift` |
-| `flow/` | the flow's configuration and our own hooks |
+| `flow/` | the flow's configuration and the project's own hooks |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | the table of runs, run records and pictures |
