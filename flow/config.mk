@@ -97,6 +97,10 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 # Global-route capacity by layer (flow/grt_pre.tcl)
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_INPUTS)/flow/grt_pre.tcl
+# With that capacity the router needed 30 rounds, then took the non-default
+# rule off one clock net and needed 30 more to clear the overflow; another
+# run stopped with 15 overflowing edges after the stock 30 rounds.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 5 -verbose
 
 # Final report
 # The platform gives M8 and M9 no resistance, which stops the drop analysis.
@@ -128,8 +132,10 @@ $(FLOW_RESULTS)/2_1_floorplan.odb: $(FLOW_INPUTS)/floorplan.settings \
   $(FLOW_INPUTS)/flow/outline.tcl $(FLOW_INPUTS)/flow/pins.tcl $(FLOW_INPUTS)/flow/scan_swap.tcl
 $(FLOW_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_INPUTS)/flow/outline.tcl
 $(call stage_settings,cts,SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN SKIP_CTS_REPAIR_TIMING CTS_BUF_LIST)
+$(call stage_settings,grt,GLOBAL_ROUTE_ARGS)
 $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_INPUTS)/place.settings $(FLOW_INPUTS)/flow/scan_stitch.tcl
 $(FLOW_RESULTS)/4_1_cts.odb: $(FLOW_INPUTS)/cts.settings \
   $(FLOW_INPUTS)/flow/cts_pre.tcl $(FLOW_INPUTS)/flow/cts_post.tcl $(FLOW_INPUTS)/flow/scan_restitch.tcl \
   $(FLOW_INPUTS)/flow/port_clocks.tcl
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_INPUTS)/grt.settings
 $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)/6_report.log: $(FLOW_INPUTS)/flow/layer_rc.tcl
