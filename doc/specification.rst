@@ -648,7 +648,12 @@ the middle of the lower bar, and the tree spreads from there to the 7,385
 ``clk`` flops, the 101 clock gates and the ten clock pins of the seven macros. The SRAM
 clock pins are taken off the net before clock tree synthesis and joined to the
 register tree afterwards, so that they are balanced with their flops. Clock
-wires are estimated on M5, and every clock buffer is LVT.
+wires are estimated on M5, and every clock buffer is LVT. The tree builder
+balances each branch to the latest one, which leaves the stream port
+registers later than the mean arrival that the port budgets count from. Once
+the tree is built, each group of ``smp``, ``nbr`` and ``llr`` registers that
+shares a clock gate therefore gets a clock buffer of its own, fed from the
+point of its branch that brings the group nearest to the mean.
 
 =========================================  ============
 clock tree target                          value

@@ -12,12 +12,13 @@ set_global_routing_layer_adjustment M4-M7 0.25
 
 # Legalisation reach
 # The stage's own repair_design puts buffers on the Steiner trees of long
-# nets, and a tree may cross the notch, where there are no rows. Detailed
-# placement looks only 500 sites (27 um) and 100 rows (27 um) away by
-# default, and in the run of 2026-12-20 it failed on one such buffer
-# (DPL-0036). The stage calls detailed_placement without arguments, so
-# here it is given a reach of 60 um, which spans half the notch's width and
-# most of its height from any row.
+# nets, which may cross a macro or the notch, where there are no rows.
+# Detailed placement looks only 500 sites (27 um) and 100 rows (27 um) away
+# by default, and in the run of 2026-12-20 it found no site for one such
+# buffer, u_bm_store/wire16099 (DPL-0036); where that buffer stood was not
+# recorded. The stage calls detailed_placement without arguments, so here
+# it is given a reach of 60 um, which spans half the notch's width and most
+# of its height from any row.
 if {[info commands ::tdmr_detailed_placement_stock] eq ""} {
   rename ::detailed_placement ::tdmr_detailed_placement_stock
   proc ::detailed_placement {args} {
