@@ -95,11 +95,12 @@ export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-# Global-route capacity by layer (flow/grt_pre.tcl)
+# Global-route hooks (flow/grt_pre.tcl)
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_INPUTS)/flow/grt_pre.tcl
-# With that capacity the router needed 30 rounds, then took the non-default
-# rule off one clock net and needed 30 more to clear the overflow; another
-# run stopped with 15 overflowing edges after the stock 30 rounds.
+# With less of M2 and M3 the router needed 30 rounds, then took the
+# non-default rule off one clock net and needed 30 more to clear the
+# overflow; another run stopped with 15 overflowing edges after the stock 30
+# rounds. At the stock capacity 6 rounds served; the 60 leave room.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 5 -verbose
 
 # Final report

@@ -1,14 +1,14 @@
-# Global-route capacity, read by the stage that makes the router's guides
+# Hooks of the global-route stage
 
-# The first layout routed globally without overflow at the platform's flat
-# adjustment of 0.25, but detailed routing then met 40,931 violations in its
-# first pass, mostly M2 end-of-line spacing around the cells' pins, and took
-# over three hours. M2 carries the pin access of every cell, so global
-# routing is given less of it, and a little less of M3, which takes the
-# vias up from M2; the upper layers keep the platform's figure.
-set_global_routing_layer_adjustment M2 0.50
-set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4-M7 0.25
+# Layer capacity
+# The platform's flat adjustment of 0.25, set at the floorplan, stands.
+# Half of M2 and 65% of M3 (set here in the run of 2026-12-20) moved
+# east-west wiring up to M4 and M6, and over the branch-metric SRAMs, where
+# M6 is the only east-west layer, the stacked vias from the macro grid's M5
+# straps to each M8 strap leave no M6 track: the stage stopped with 15 and
+# then 6 overflowing M6 edges there. On the same clock-tree database the
+# stock figure routed without overflow after 6 extra rounds, with 829 mm of
+# wire against 923 mm.
 
 # Legalisation reach
 # The stage's own repair_design puts buffers on the Steiner trees of long
