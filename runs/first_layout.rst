@@ -98,5 +98,6 @@ judged before detailed routing:
   trial that passed them in ``FASTROUTE_TCL`` at global route changed nothing,
   because the flow reads that file only at the floorplan and keeps the
   adjustments in the database.
-- Spread the densest region, the west and middle of the lower bar
-  (``layout.png``), where the cells stand closest.
+- Spread the densest region, the west and middle of the lower bar (in the
+  first layout's picture, which ``layout.png`` held until the second
+  layout), where the cells stand closest.

@@ -20,6 +20,7 @@ layout 1, clock tree           clock tree          +2.7        0         +6.3   
 layout 1, global route         detailed route      -1.3        -1.3      +15.0      0         --     19,317
 layout 2, clock tree           clock tree          +6.9        --        -31.1      --        --     --
 layout 2, global route         global route        --          --        --         6 (M6)    --     --
+layout 2, stock global route   detailed route      +10.3       --        +15.0      0         --     18,822
 =============================  ==================  ==========  ========  =========  ========  =====  ==========
 
 Placement 1 ran on the RTL before the target terms were pipelined, and
@@ -35,8 +36,7 @@ layout of placement 3 and ``congestion.png`` its global-route congestion.
 Layout 1 is the run of ``clock_tree.rst`` and ``first_layout.rst``, on
 commit "Add make signoff and the clock tree record", from a fresh synthesis
 after the change to the answer register. Its detailed routing had not
-converged when it was stopped (``first_layout.rst``). ``layout.png`` is its
-globally routed database, drawn by ``make picture``.
+converged when it was stopped (``first_layout.rst``).
 
 Layout 2 is the run of ``second_layout.rst``, on commit "Give global routing
 60 congestion rounds", rebuilt from synthesis on a new machine. It orders the
@@ -45,5 +45,8 @@ mean arrival after the tree, which cut the hold buffers from 9,047 to 2,214,
 and gives global routing half of M2 and 65% of M3. Its tree's hold repair
 stopped with eleven endpoints open (-31.1 ps), and its global route ended with
 six overflowing M6 edges over a branch-metric SRAM, so it has no global-route
-timing, area or routed database.
+timing or area. A global route of the same tree at the platform's layer
+capacity routed without overflow and met both repair margins; its detailed
+routing is recorded in ``second_layout.rst``. ``layout.png`` is now that
+globally routed database.
 

@@ -124,9 +124,23 @@ up to M4 and M6, and the bands over bank 2 then hold the overflow. The
 first layout, at the stock 0.25 on every layer, routed globally without
 overflow.
 
-Detailed routing did not start in this run, so there is no routed database,
-GDS or sign-off run from it. The next run needs one of two changes, judged
-at global route: fewer stacked vias from M5 to M8 over the branch-metric
-SRAMs, so that M6 keeps tracks across the M8 straps, or the stock layer
-adjustments back. A global route of this tree with the stock adjustments
-is recorded below.
+A fourth global route of the same clock-tree database ran with the
+platform's 0.25 on every layer, in a flow variant of its own, with the
+legalisation reach and 60 rounds; commit "Give global routing the
+platform's layer capacity again" makes that the flow's setting.
+
+=====================================  ====================
+item                                   result
+=====================================  ====================
+overflow                               0 after 6 extra rounds
+wire (before the stage's repair)       829 mm, against 923 mm with less M2 and M3
+M2 demand                              313,326 of 709,025 (44.2%)
+cells (taps, fill and macros left out)  89,941 (96,277 in the first layout)
+hold buffers                           2,392
+area, cells, taps and macros           18,822 um2 (56.4% of the L's core)
+setup WNS after repair (SS)            +10.3 ps (the 10 ps margin met)
+hold WNS after repair (SS and FF)      +15.0 ps (the 15 ps margin met)
+elapsed, 12 threads                    27 minutes
+=====================================  ====================
+
+``layout.png`` is this globally routed database, drawn by ``make picture``.

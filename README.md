@@ -12,12 +12,13 @@ ASAP7, as one flat hard macro with seven SRAMs for an L-shaped slot.
 The design is **not signed off**. The RTL is frozen, the design is placed on
 its L-shaped floorplan with scan chains and a clock tree. The first layout
 (commit `a52f73f`) routed globally without overflow, and its detailed routing
-was stopped before it converged. The second layout (commit `23e05b5`) orders
-the scan chains by clock arrival and clocks the stream port registers at the
-mean arrival after the tree, and gives the global router less of M2 and M3;
-its global route ended with six overflowing M6 edges over a branch-metric
-SRAM, so it was not detailed-routed. Detailed routing, the GDS and the whole
-sign-off run are still open.
+was stopped before it converged. The second layout orders the scan chains by
+clock arrival and clocks the stream port registers at the mean arrival after
+the tree, which cut the hold buffers from 9,047 to 2,214. Its global route
+with less of M2 and M3 overflowed on M6 over a branch-metric SRAM; at the
+platform's layer capacity (commit `fbcc479`) it routed without overflow and
+met the flow's setup and hold margins. Detailed routing, the GDS and the
+whole sign-off run are still open.
 
 ## Targets and results
 
@@ -39,11 +40,12 @@ the SRAMs' typical-only timing views, so they are estimates.
 | scan | 8 chains, balanced | 8 chains of 933 or 934 flops, flushed in simulation of the placed netlist | `make check-scan` |
 | hold buffers after the clock tree | no target | 2,214 (9,047 in the first layout) | [runs/second_layout.rst](runs/second_layout.rst) |
 | skew among the stream port registers at SS | 30 ps | 68.6 ps after the tree, 45 ps of it from one gated `llr` group (34.5 ps before the port registers were moved to the mean, all of them 60 to 90 ps late) | [runs/second_layout.rst](runs/second_layout.rst) |
-| setup at SS, func, after global-route repair | 0 ps | -1.3 ps WNS, -1.3 ps TNS | [runs/first_layout.rst](runs/first_layout.rst) |
-| hold, SS and FF together, after global-route repair | 0 ps | +15 ps (the repair margin) | [runs/first_layout.rst](runs/first_layout.rst) |
+| setup at SS, func, after global-route repair | 0 ps | +10.3 ps WNS (the 10 ps margin), second layout; -1.3 ps in the first | [runs/second_layout.rst](runs/second_layout.rst) |
+| hold, SS and FF together, after global-route repair | 0 ps | +15.0 ps (the repair margin), both layouts | [runs/second_layout.rst](runs/second_layout.rst) |
 | clock insertion delay at SS, median register | about 300 ps | 533 ps | [runs/clock_tree.rst](runs/clock_tree.rst) |
 | SLVT share of cells | at most 35% | 14.5% after the clock tree | `flow/check_slvt.tcl` on `4_1_cts.odb` |
-| global route overflow | 0 | 0 in the first layout; 6 M6 edges in the second | [runs/first_layout.rst](runs/first_layout.rst), [runs/second_layout.rst](runs/second_layout.rst) |
+| global route overflow | 0 | 0 at the platform's layer capacity (both layouts); 6 M6 edges with less M2 and M3 | [runs/second_layout.rst](runs/second_layout.rst) |
+| cells and area after global route | -- | 89,941 cells, 18,822 um2 with taps and macros (56.4% of the core) | [runs/second_layout.rst](runs/second_layout.rst) |
 | state-metric loops at SS (forward, warm-up, backward) | 0 ps, no exception | +240, +73, +221 ps after the clock tree, from estimated wires; not yet reported on the routed design | [runs/clock_tree.rst](runs/clock_tree.rst) |
 | detailed routing | no violation | unfinished: 40,931 violations after the first pass, 7,730 after the second | [runs/first_layout.rst](runs/first_layout.rst) |
 | DRC, LVS, IR, power, sign-off slack | sign-off | not reached yet | |
@@ -56,21 +58,18 @@ RTL unit at full size, the testbench with its ten runs, mutants and coverage,
 the four-state reset check, constraints for `func` and `shift`, RTL freeze
 (see the specification), scan stitching with its shift simulation and the
 chains' order by clock arrival after the tree, the clock tree with the stream
-port registers at the mean arrival, the `make layout` and `make signoff` targets, the own
+port registers at the mean arrival, global routing without overflow, the `make layout` and `make signoff` targets, the own
 checks of the final database (SLVT share, pins, port-register clocks) with
 their bad inputs, and the hand-off view targets with the LEF check.
 
-Open: a global route of the current flow without overflow (the second
-layout's stopped with six M6 edges over the branch-metric SRAM of bank 2,
-where the macro grid's stacked vias leave M6 no track; see
-[runs/second_layout.rst](runs/second_layout.rst)), detailed routing, the GDS
-and therefore the whole sign-off run, the loop-path report on the routed
-design, the hand-off views themselves, and a run of `make signoff` from a
-clean checkout. The skew among the stream port registers is over its 30 ps
-target after the tree. Before detailed routing, the sign-off checks that need
-no routed wires (size, structure, crossings, placement, macros, equivalence,
-RTL match, gate-level simulation) passed on the first layout's globally
-routed database. The open items stand in [signoff/pending](signoff/pending).
+Open: detailed routing, the GDS and therefore the whole sign-off run, the
+loop-path report on the routed design, the hand-off views themselves, and a
+run of `make signoff` from a clean checkout. The skew among the stream port
+registers is over its 30 ps target after the tree. Before detailed routing,
+the sign-off checks that need no routed wires (size, structure, crossings,
+placement, macros, equivalence, RTL match, gate-level simulation) passed on
+the first layout's globally routed database. The open items stand in
+[signoff/pending](signoff/pending).
 
 ## Using it
 
