@@ -59,13 +59,13 @@ spread grew. Both aims need the gated group earlier too, which means moving
 the input of its clock gate, ``u_llr_unit/stage_clk[3]``, up the tree; that
 moves every register behind the gate, not only the port registers.
 
-==========================================  ===========  ===========
+==========================================  ============  ===========
 after the tree's repair                     first layout  this run
-==========================================  ===========  ===========
-hold buffers in the design                  9,047        2,214
-setup WNS (flow, SS)                        +2.7 ps      +6.9 ps
-hold WNS (flow, SS and FF)                  +6.3 ps      -31.1 ps
-==========================================  ===========  ===========
+==========================================  ============  ===========
+hold buffers in the design                  9,047         2,214
+setup WNS (flow, SS)                        +2.7 ps       +6.9 ps
+hold WNS (flow, SS and FF)                  +6.3 ps       -31.1 ps
+==========================================  ============  ===========
 
 The hold repair after the tree stopped with RSZ-0064 in both of this run's
 tree stages, leaving eleven endpoints, most of them address pins of the
@@ -94,20 +94,20 @@ M7     22,463 (3.6%)            42,672 (6.8%)
 Both ended without overflow. The flow's own global-route stage, with the
 clock nets on M4 to M7 under their non-default rule, then ran three times:
 
-=======  ==================  ========================================================
-attempt  tree                outcome
-=======  ==================  ========================================================
+=======  ===================  =========================================================
+attempt  tree                 outcome
+=======  ===================  =========================================================
 1        without port clocks  30 extra rounds, the rule taken off
-                             ``clknet_0_u_bm_store/backward_clk``, 30 more, no
-                             overflow; then the stage's own repair stopped after
-                             55 minutes, because detailed placement, with its default
-                             reach of 27 um, found no site for one repair buffer
-                             (DPL-0036 on ``u_bm_store/wire16099``)
-2        with port clocks    stopped after the stock 30 rounds with 15 overflowing
-                             edges (11 on M6)
-3        with port clocks    stopped after 60 rounds with 6 overflowing edges, all
-                             on M6
-=======  ==================  ========================================================
+                              ``clknet_0_u_bm_store/backward_clk``, 30 more, no
+                              overflow; then the stage's own repair stopped after
+                              55 minutes, because detailed placement, with its
+                              default reach of 27 um, found no site for one repair
+                              buffer (DPL-0036 on ``u_bm_store/wire16099``)
+2        with port clocks     stopped after the stock 30 rounds with 15 overflowing
+                              edges (11 on M6)
+3        with port clocks     stopped after 60 rounds with 6 overflowing edges, all
+                              on M6
+=======  ===================  =========================================================
 
 ``flow/grt_pre.tcl`` now gives detailed placement a reach of 60 um, and the
 stage 60 rounds. The overflow of attempts 2 and 3 sits in gcells of no M6
@@ -129,18 +129,19 @@ platform's 0.25 on every layer, in a flow variant of its own, with the
 legalisation reach and 60 rounds; commit "Give global routing the
 platform's layer capacity again" makes that the flow's setting.
 
-=====================================  ====================
-item                                   result
-=====================================  ====================
-overflow                               0 after 6 extra rounds
-wire (before the stage's repair)       829 mm, against 923 mm with less M2 and M3
-M2 demand                              313,326 of 709,025 (44.2%)
+======================================  ==========================================
+item                                    result
+======================================  ==========================================
+overflow                                0 after 6 extra rounds
+wire (before the stage's repair)        829 mm, against 923 mm with less M2 and M3
+M2 demand                               313,326 of 709,025 (44.2%)
 cells (taps, fill and macros left out)  89,941 (96,277 in the first layout)
-hold buffers                           2,392
-area, cells, taps and macros           18,822 um2 (56.4% of the L's core)
-setup WNS after repair (SS)            +10.3 ps (the 10 ps margin met)
-hold WNS after repair (SS and FF)      +15.0 ps (the 15 ps margin met)
-elapsed, 12 threads                    27 minutes
-=====================================  ====================
+hold buffers                            2,392
+area, cells, taps and macros            18,822 um2 (56.4% of the L's core)
+setup WNS after repair (SS)             +10.3 ps (the 10 ps margin met)
+hold WNS after repair (SS and FF)       +15.0 ps (the 15 ps margin met)
+antenna violations                      0 (check_antennas on the guides)
+elapsed, 12 threads                     27 minutes
+======================================  ==========================================
 
 ``layout.png`` is this globally routed database, drawn by ``make picture``.
