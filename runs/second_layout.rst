@@ -145,3 +145,29 @@ elapsed, 12 threads                     27 minutes
 ======================================  ==========================================
 
 ``layout.png`` is this globally routed database, drawn by ``make picture``.
+
+Detailed route
+--------------
+
+Detailed routing started from that database on 13 threads. Its first pass
+over the whole block took 32 minutes (64 on 8 threads in the first layout)
+and left 44,032 violations, against 40,931 in the first layout, with a peak
+of 32.5 GB::
+
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0      0    485      0    411      0    107      0     35      0
+    EOL                  0      0   2339      0    557      0    388      0     55      0     17      0      2
+    Metal Spacing       77      0   1006      0   3307      0    863      0    274      0    147      0      7
+    Recheck             15      0   5244      0   3478      0   1376      0    197      0    114      0     21
+    Short                0      1   3754    133   1091     22   1100     85    417     17    247     19     12
+    eolKeepOut           0      0  11484      0   1775      0   2303      0    990      0     51      0      9
+
+So 6,300 fewer cells did not lower the first pass's count: M2 end-of-line
+keep-out is still the largest group, as in the first layout. The second
+pass had not finished when this record was written, and the run was not
+kept, so there is still no routed database, GDS or sign-off run. Less of M2 for the global
+router, the obvious answer to M2's share, is what overflowed M6 above; the
+next run needs the M6 tracks over the branch-metric SRAMs back (fewer
+stacked vias from M5 to M8 in their macro grid) before M2 can be given up,
+or cells spread where M2 is busiest.
+

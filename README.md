@@ -47,7 +47,7 @@ the SRAMs' typical-only timing views, so they are estimates.
 | global route overflow | 0 | 0 at the platform's layer capacity (both layouts); 6 M6 edges with less M2 and M3 | [runs/second_layout.rst](runs/second_layout.rst) |
 | cells and area after global route | -- | 89,941 cells, 18,822 um2 with taps and macros (56.4% of the core) | [runs/second_layout.rst](runs/second_layout.rst) |
 | state-metric loops at SS (forward, warm-up, backward) | 0 ps, no exception | +240, +73, +221 ps after the clock tree, from estimated wires; not yet reported on the routed design | [runs/clock_tree.rst](runs/clock_tree.rst) |
-| detailed routing | no violation | unfinished: 40,931 violations after the first pass, 7,730 after the second | [runs/first_layout.rst](runs/first_layout.rst) |
+| detailed routing | no violation | unfinished: 44,032 violations after the first pass of the second layout (32 minutes on 13 threads); the first layout's reached 7,730 after its second pass | [runs/second_layout.rst](runs/second_layout.rst) |
 | DRC, LVS, IR, power, sign-off slack | sign-off | not reached yet | |
 
 ## What is closed and what is open
