@@ -7,7 +7,7 @@ clocks and wires estimated from placement, and hold is read before the clock
 tree. From the clock tree on, clocks are propagated, hold is repaired at SS
 and FF together, and wires are estimated from placement or from the global
 route. Areas are the flow's cell areas with taps and macros. No run has
-finished detailed routing yet, so there is no DRC count.
+finished detailed routing yet, so there is no sign-off DRC count.
 
 =============================  ==================  ==========  ========  =========  ========  =====  ==========
 run                            stage reached       WNS (ps)    TNS (ps)  hold (ps)  overflow  DRC    area (um2)
@@ -20,7 +20,7 @@ layout 1, clock tree           clock tree          +2.7        0         +6.3   
 layout 1, global route         detailed route      -1.3        -1.3      +15.0      0         --     19,317
 layout 2, clock tree           clock tree          +6.9        --        -31.1      --        --     --
 layout 2, global route         global route        --          --        --         6 (M6)    --     --
-layout 2, stock global route   detailed route      +10.3       --        +15.0      0         --     18,822
+layout 2, stock global route   detailed route      +10.3       --        +15.0      0         98 *   18,822
 =============================  ==================  ==========  ========  =========  ========  =====  ==========
 
 Placement 1 ran on the RTL before the target terms were pipelined, and
@@ -48,5 +48,7 @@ six overflowing M6 edges over a branch-metric SRAM, so it has no global-route
 timing or area. A global route of the same tree at the platform's layer
 capacity routed without overflow and met both repair margins; its detailed
 routing is recorded in ``second_layout.rst``. ``layout.png`` is now that
-globally routed database.
+globally routed database. The DRC figure marked * is the detailed router's
+own count after its sixth pass (iteration 5), not sign-off's: the router had
+not finished when the run was stopped.
 

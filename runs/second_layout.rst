@@ -163,11 +163,38 @@ of 32.5 GB::
     eolKeepOut           0      0  11484      0   1775      0   2303      0    990      0     51      0      9
 
 So 6,300 fewer cells did not lower the first pass's count: M2 end-of-line
-keep-out is still the largest group, as in the first layout. The second
-pass had not finished when this record was written, and the run was not
-kept, so there is still no routed database, GDS or sign-off run. Less of M2 for the global
-router, the obvious answer to M2's share, is what overflowed M6 above; the
-next run needs the M6 tracks over the branch-metric SRAMs back (fewer
-stacked vias from M5 to M8 in their macro grid) before M2 can be given up,
-or cells spread where M2 is busiest.
+keep-out is still the largest group, as in the first layout. That pass was
+stopped in its second iteration.
 
+Detailed route, second attempt
+------------------------------
+
+A second attempt ran ``make route NUM_CORES=13`` on the same clock-tree
+database, with the flow of commit "Record the second layout's first
+detailed-routing pass". The global-route stage ran again, because a comment
+in ``flow/grt_pre.tcl`` had changed and the flow reruns a stage when its
+hook's content changes; it took 31 minutes and came out as before (0
+overflow after 6 extra rounds). Detailed routing then gave, on 13 threads:
+
+=========  ==========  =======================  ============
+iteration  violations  largest group            elapsed
+=========  ==========  =======================  ============
+0          44,032      M2 eolKeepOut (11,484)   55 min
+1          9,628       M2 eolKeepOut (2,685)    64 min
+2          7,740       M2 eolKeepOut (2,049)    44 min
+3          614         M2 eolKeepOut (123)      42 min
+4          125         M2 eolKeepOut (21)       24 min
+5          98          M2 eolKeepOut (15)       20 min
+=========  ==========  =======================  ============
+
+The first pass matched the earlier attempt's count exactly; it took 55
+minutes instead of 32 because a 2-thread test of the clock-tree scripts ran
+beside it. Peak memory was 38.9 GB. The sixth iteration, the first that
+routes within the guides' tiles again, had 84 violations at 30% after nine
+minutes when this record was written, and the run was stopped before the
+router finished, so there is still no routed database, GDS or sign-off run
+from this layout. Four and a half hours of detailed routing, most of it in
+the first four iterations, leave no room for the rest of the flow and a
+sign-off run in one sitting; the first four passes' time follows
+their violation count, and M2 end-of-line keep-out makes a quarter to a
+third of it in every pass.

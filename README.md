@@ -17,8 +17,10 @@ clock arrival and clocks the stream port registers at the mean arrival after
 the tree, which cut the hold buffers from 9,047 to 2,214. Its global route
 with less of M2 and M3 overflowed on M6 over a branch-metric SRAM; at the
 platform's layer capacity (commit `fbcc479`) it routed without overflow and
-met the flow's setup and hold margins. Detailed routing, the GDS and the
-whole sign-off run are still open.
+met the flow's setup and hold margins. Its detailed routing came down from
+44,032 violations after the first pass to 98 after the sixth, in four and a
+half hours on 13 threads, and was stopped before it finished. Detailed
+routing, the GDS and the whole sign-off run are still open.
 
 ## Targets and results
 
@@ -47,7 +49,7 @@ the SRAMs' typical-only timing views, so they are estimates.
 | global route overflow | 0 | 0 at the platform's layer capacity (both layouts); 6 M6 edges with less M2 and M3 | [runs/second_layout.rst](runs/second_layout.rst) |
 | cells and area after global route | -- | 89,941 cells, 18,822 um2 with taps and macros (56.4% of the core) | [runs/second_layout.rst](runs/second_layout.rst) |
 | state-metric loops at SS (forward, warm-up, backward) | 0 ps, no exception | +240, +73, +221 ps after the clock tree, from estimated wires; not yet reported on the routed design | [runs/clock_tree.rst](runs/clock_tree.rst) |
-| detailed routing | no violation | unfinished: 44,032 violations after the first pass of the second layout (32 minutes on 13 threads); the first layout's reached 7,730 after its second pass | [runs/second_layout.rst](runs/second_layout.rst) |
+| detailed routing | no violation | unfinished: the second layout's router count fell from 44,032 after the first pass to 9,628, 7,740, 614, 125 and 98 after the sixth (4 h 9 min on 13 threads, peak 38.9 GB), and the run was stopped in the seventh | [runs/second_layout.rst](runs/second_layout.rst) |
 | DRC, LVS, IR, power, sign-off slack | sign-off | not reached yet | |
 
 ## What is closed and what is open
