@@ -190,7 +190,7 @@ iteration  violations  largest group            elapsed
 The first pass matched the earlier attempt's count exactly; it took 55
 minutes instead of 32 because a 2-thread test of the clock-tree scripts ran
 beside it. Peak memory was 38.9 GB. The sixth iteration, the first that
-routes within the guides' tiles again, had 84 violations at 30% after nine
+routes within the guides' tiles again, had 67 violations at 70% after 31
 minutes when this record was written, and the run was stopped before the
 router finished, so there is still no routed database, GDS or sign-off run
 from this layout. Four and a half hours of detailed routing, most of it in
