@@ -103,6 +103,13 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_INPUTS)/flow/grt_pre.tcl
 # rounds. At the stock capacity 6 rounds served; the 60 leave room.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 5 -verbose
 
+# Detailed routing
+# On the second layout the router took 4.5 hours to reach 98 violations in
+# six passes and the seventh pass was slower than the sixth, so it stops after
+# six passes. The violations left are reported by the flow and sign-off, and
+# the scripted ECO stage reroutes round them.
+export DETAILED_ROUTE_END_ITERATION = 6
+
 # Final report
 # The platform gives M8 and M9 no resistance, which stops the drop analysis.
 export PRE_FINAL_REPORT_TCL = $(FLOW_INPUTS)/flow/layer_rc.tcl
@@ -134,9 +141,11 @@ $(FLOW_RESULTS)/2_1_floorplan.odb: $(FLOW_INPUTS)/floorplan.settings \
 $(FLOW_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_INPUTS)/flow/outline.tcl
 $(call stage_settings,cts,SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN SKIP_CTS_REPAIR_TIMING CTS_BUF_LIST)
 $(call stage_settings,grt,GLOBAL_ROUTE_ARGS)
+$(call stage_settings,route,DETAILED_ROUTE_END_ITERATION)
 $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_INPUTS)/place.settings $(FLOW_INPUTS)/flow/scan_stitch.tcl
 $(FLOW_RESULTS)/4_1_cts.odb: $(FLOW_INPUTS)/cts.settings \
   $(FLOW_INPUTS)/flow/cts_pre.tcl $(FLOW_INPUTS)/flow/cts_post.tcl $(FLOW_INPUTS)/flow/scan_restitch.tcl \
   $(FLOW_INPUTS)/flow/port_clocks.tcl
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_INPUTS)/grt.settings
+$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_INPUTS)/route.settings
 $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)/6_report.log: $(FLOW_INPUTS)/flow/layer_rc.tcl
