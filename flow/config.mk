@@ -111,8 +111,10 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_ste
 export DETAILED_ROUTE_END_ITERATION = 6
 
 # Final report
-# The platform gives M8 and M9 no resistance, which stops the drop analysis.
-export PRE_FINAL_REPORT_TCL = $(FLOW_INPUTS)/flow/layer_rc.tcl
+# The platform gives M8 and M9 no resistance, which stops the drop analysis,
+# and the notch's system obstructions stop the flow's clean-up before the
+# final DEF (flow/final_pre.tcl).
+export PRE_FINAL_REPORT_TCL = $(FLOW_INPUTS)/flow/final_pre.tcl
 
 # Reports
 # The project's own timing and floorplan reports replace the stock metrics,
@@ -148,4 +150,4 @@ $(FLOW_RESULTS)/4_1_cts.odb: $(FLOW_INPUTS)/cts.settings \
   $(FLOW_INPUTS)/flow/port_clocks.tcl
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_INPUTS)/grt.settings
 $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_INPUTS)/route.settings
-$(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)/6_report.log: $(FLOW_INPUTS)/flow/layer_rc.tcl
+$(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)/6_report.log: $(FLOW_INPUTS)/flow/final_pre.tcl $(FLOW_INPUTS)/flow/layer_rc.tcl
