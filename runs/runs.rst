@@ -7,7 +7,8 @@ clocks and wires estimated from placement, and hold is read before the clock
 tree. From the clock tree on, clocks are propagated, hold is repaired at SS
 and FF together, and wires are estimated from placement or from the global
 route. Areas are the flow's cell areas with taps and macros. No run has
-finished detailed routing yet, so there is no sign-off DRC count.
+reached the GDS before the second layout's third detailed route, whose
+sign-off run is in ``signoff.rst``.
 
 =============================  ==================  ==========  ========  =========  ========  =====  ==========
 run                            stage reached       WNS (ps)    TNS (ps)  hold (ps)  overflow  DRC    area (um2)
@@ -21,6 +22,7 @@ layout 1, global route         detailed route      -1.3        -1.3      +15.0  
 layout 2, clock tree           clock tree          +6.9        --        -31.1      --        --     --
 layout 2, global route         global route        --          --        --         6 (M6)    --     --
 layout 2, stock global route   detailed route      +10.3       --        +15.0      0         98 *   18,822
+layout 2, routed                sign-off            -22.7       -785      -11.8 *    0         40     --
 =============================  ==================  ==========  ========  =========  ========  =====  ==========
 
 Placement 1 ran on the RTL before the target terms were pipelined, and
@@ -47,8 +49,16 @@ stopped with eleven endpoints open (-31.1 ps), and its global route ended with
 six overflowing M6 edges over a branch-metric SRAM, so it has no global-route
 timing or area. A global route of the same tree at the platform's layer
 capacity routed without overflow and met both repair margins; its detailed
-routing is recorded in ``second_layout.rst``. ``layout.png`` is now that
-globally routed database. The DRC figure marked * is the detailed router's
-own count after its sixth pass (iteration 5), not sign-off's: the router had
-not finished when the run was stopped.
+routing is recorded in ``second_layout.rst``. The DRC figure marked * is the
+detailed router's own count after its sixth pass (iteration 5), not
+sign-off's: the router had not finished when the run was stopped.
+
+The row "layout 2, routed" is the third detailed route of the same global
+route, which the flow now ends after seven passes, and its sign-off run
+(``signoff.rst``, commit "Keep the notch's system obstructions through the
+final report"). Its slacks are sign-off's with extracted parasitics; the hold
+figure marked * is ``func`` at FF, and hold in ``shift`` is -407 ps. Its DRC
+column is the router's own count after the seventh pass; sign-off's checker
+finds 28 markers and 6 shorts, and its DRC deck two rules broken at the
+supply grid's stacked vias. ``layout.png`` is now this routed database.
 

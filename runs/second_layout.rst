@@ -198,3 +198,43 @@ the first four iterations, leave no room for the rest of the flow and a
 sign-off run in one sitting; the first four passes' time follows
 their violation count, and M2 end-of-line keep-out makes a quarter to a
 third of it in every pass.
+
+Detailed route, third attempt, and the final stage
+--------------------------------------------------
+
+Commit "Stop detailed routing after six passes" ends the router's passes
+after the sixth one (the flow's ``DETAILED_ROUTE_END_ITERATION`` of 6, which
+the router counts from 0, so seven passes ran). ``make layout NUM_CORES=14``
+then went straight to detailed routing from the global route above, with
+nothing else running beside it for the first four hours:
+
+=========  ==========  ============
+iteration  violations  elapsed
+=========  ==========  ============
+0          44,032      41 min 50 s
+1          9,628       57 min 58 s
+2          7,740       48 min 25 s
+3          614         43 min 6 s
+4          125         19 min 59 s
+5          98          18 min 47 s
+6          40          29 min 28 s
+=========  ==========  ============
+
+Each count matched the second attempt's. Detailed routing took 4 h 20 min in
+all (42 CPU hours), with a peak of 39.3 GB. The 40 violations left are 15
+M2 end-of-line keep-out, 17 metal spacing, 6 shorts and 2 end-of-line
+spacing, and 38 of them lie in one patch at x = 60 to 80 um, y = 40 to
+50 um, where the configuration table's clock-gated entries
+(``u_cfg_regs/g_table[*].entry_clk``, whose small trees carry the clock's
+non-default rule) meet the branch-metric unit's nets. The sixth pass's
+report of the second attempt had its 98 in the same patch.
+
+The flow's final report then stopped after 17 seconds: it deletes every
+routing obstruction before it writes the DEF, and with the L-shaped die
+OpenROAD holds system obstructions over the notch on every layer, which
+cannot be deleted (ODB-1111). Commit "Keep the notch's system obstructions
+through the final report" leaves those in place (``flow/final_pre.tcl``), and
+the final report (5 min 51 s) and the GDS (21 s) then ran through. The final report's own
+figures, from its extraction with the platform's rules and vectorless
+activity: 216 mW, and a worst static drop of 11.9 mV on VDD (1.89%) and
+10.6 mV on VSS (1.69%) from the M9 straps.
