@@ -668,7 +668,17 @@ so their trees are not balanced against each other.
 
 In ``shift`` both clock ports run at 100 MHz from one tester source, in
 phase. The ``pclk`` flops sit at the head of one chain behind a lockup latch,
-so the chain tolerates the skew between the two trees.
+so the chain tolerates the skew between the two trees. Shift loads every
+scan flop from its scan input and opens every clock gate, so the paths from
+the ``pclk`` registers to the D inputs of ``clk`` flops and to the enables of
+the clock gates carry nothing that shift captures; ``shift.sdc`` leaves their
+hold unchecked, and the tester holds both resets high through shift.
+
+The clock tree builder gives its wide-wire rule (double width and spacing)
+to the top net of each tree. The nets from the clock gates to their first
+buffers that span less than 40 um take the default rule again, since they
+are short and lie in the densest logic; the shared trunk keeps the wide
+rule.
 
 The macros' Liberty views are typical only (0.7 V, 25 C), so every timing
 figure through a macro is an estimate, and the flow times them with a 10%
@@ -678,8 +688,11 @@ Power grid
 ----------
 
 Signals use M1 to M7, and M8 and M9 carry only power. The standard-cell rows
-have M1 and M2 rails, which M5 and M6 straps join to an M8 and M9 mesh. The
-M9 straps are the block's supply pins for ``VDD`` and ``VSS``. The SRAMs bring
+have M1 and M2 rails, which M5, M6 and M7 straps join to an M8 and M9 mesh.
+Each via joins two neighbouring layers: the kit allows M6 and M7 shapes at
+most 0.544 um wide, so a stack from M5 straight to M8 cannot take the M8
+strap's width. The M9 straps are the block's supply pins for ``VDD`` and
+``VSS``. The SRAMs bring
 their supplies out as M4 stripes across the whole macro, which M5 straps over
 each macro pick up.
 

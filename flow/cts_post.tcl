@@ -31,6 +31,45 @@ proc tdmr_clock_leaves {net} {
   return $leaves
 }
 
+# Wide-wire rule on the shared trunk only
+# The tree builder gives its non-default rule (double width and spacing) to
+# the top net of every tree, the nets from the 101 clock gates to their
+# first buffers included. Those gated nets are short and lie in the densest
+# logic: in the second layout 26 of the router's 28 remaining markers were
+# where the configuration table's gated entry clocks (u_cfg_regs) meet the
+# branch-metric unit. The gated nets shorter than 40 um (half-perimeter)
+# take the default rule; the trunk keeps the wide rule.
+set cleared_rules 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL"} {
+    continue
+  }
+  set gated 0
+  set xs {}
+  set ys {}
+  foreach it [$net getITerms] {
+    if {[$it isOutputSignal] && [string match ICG* [[[$it getInst] getMaster] getName]]} {
+      set gated 1
+    }
+    lassign [$it getAvgXY] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {!$gated || $xs eq {}} {
+    continue
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set half_perimeter [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / 1000.0}]
+  if {$half_perimeter < 40.0} {
+    $net setNonDefaultRule NULL
+    incr cleared_rules
+  }
+}
+utl::info FLW 967 "$cleared_rules gated clock nets shorter than 40 um take the default rule."
+
 # SRAM clock pins on the register tree
 # Each SRAM gets a clock buffer of its own beside its clock pins, fed from the
 # ungated leaf net under its old clock net that passes nearest, measured to

@@ -1,14 +1,17 @@
 # Hooks of the global-route stage
 
 # Layer capacity
-# The platform's flat adjustment of 0.25, set at the floorplan, stands.
-# Half of M2 and 65% of M3 (set here in the run of 2026-12-20) moved
-# east-west wiring up to M4 and M6, and over the branch-metric SRAMs, where
-# M6 is the only east-west layer, the stacked vias from the macro grid's M5
-# straps to each M8 strap leave no M6 track: the stage stopped with 15 and
-# then 6 overflowing M6 edges there. On the same clock-tree database the
-# stock figure routed without overflow after 6 extra rounds, with 829 mm of
-# wire against 923 mm.
+# Half of M2 and 65% of M3 go to global routing, so that east-west wiring
+# moves up to M4 and M6. In the second layout M2 and M3 carried 52% of the
+# wire, M7 2%, and M2 had 24,000 and M3 10,200 of the detailed router's
+# 44,000 violations on its first pass; its seven passes took 4 h 20 min.
+# With these figures an earlier run overflowed M6 over the branch-metric
+# SRAMs, where the supply grid's stacks from M5 to M8 then left no M6
+# track; with M7 straps in their place (flow/pdn.tcl) a scratch global
+# route of the second layout's clock-tree database had no overflow (M2 50%,
+# M3 42%, M6 30%, M7 6% used).
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.35
 
 # Legalisation reach
 # The stage's own repair_design puts buffers on the Steiner trees of long

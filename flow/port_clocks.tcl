@@ -17,6 +17,16 @@
 # buffer, and by distance, and the best five are tried on the timer. A
 # group already within 5 ps of the mean stays where it is. Arrivals are the
 # fast corner's, the earliest the timer reports.
+#
+# A group whose branch starts at a clock gate that clocks nothing else first
+# has the gate's clock input moved up the chain of buffers above it. The tree
+# builder balances a gated branch against the latest ungated one with delay
+# buffers ahead of the gate: in the run of 2026-12-20 the twelve llr
+# registers under u_llr_unit/stage_clk[3] stood behind five of them, and a
+# buffer of their own below the gate still left them 27.6 ps after the mean
+# at the fast corner. Each net on that chain, up to the first one driven by
+# a gate or an inverter, is tried on the timer, and buffers left without a
+# load are removed.
 
 set block [ord::get_db_block]
 set port_clock_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
@@ -98,6 +108,110 @@ proc port_clock_mean {iterms} {
   return [expr {$sum / [llength $iterms]}]
 }
 
+proc port_clock_branch_registers {root} {
+  # Registers clocked from the branch below root, through buffers and
+  # inverters only; a clock gate below root counts as a register here.
+  set count 0
+  foreach net [port_clock_branch_nets $root] {
+    foreach it [$net getITerms] {
+      if {[$it isOutputSignal]} {
+        continue
+      }
+      if {![regexp {^(BUF|INV)} [[[$it getInst] getMaster] getName]]} {
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
+proc port_clock_remove_unloaded {net} {
+  # Buffers whose output drives nothing, from net upwards.
+  set block [ord::get_db_block]
+  while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    set driver [port_clock_driver $net]
+    if {$driver eq ""} {
+      return
+    }
+    set inst [$driver getInst]
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+      return
+    }
+    set above [[$inst findITerm A] getNet]
+    utl::info FLW 987 "Removed [$inst getName], which drove no load after the move."
+    [$inst findITerm A] disconnect
+    [$inst findITerm Y] disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $above
+  }
+}
+
+proc port_clock_move_gate {group root_name clock_pins clock_mean} {
+  # Moves the clock input of the gate that drives root_name up the chain of
+  # buffers above it, when the gate clocks only this group's registers.
+  set block [ord::get_db_block]
+  set root [$block findNet $root_name]
+  set driver [port_clock_driver $root]
+  if {$driver eq "" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    return
+  }
+  set gate [$driver getInst]
+  set registers [port_clock_branch_registers $root]
+  if {$registers != [llength $clock_pins]} {
+    utl::info FLW 984 "$group: the gate [$gate getName] clocks $registers registers, not only the group's [llength $clock_pins]; left on its feed."
+    return
+  }
+  set clock_input [$gate findITerm CLK]
+  set old_feed [$clock_input getNet]
+  set before [port_clock_mean $clock_pins]
+  if {abs($before - $clock_mean) <= 5.0} {
+    return
+  }
+
+  # The chain above the gate: each net is driven by a buffer whose input is
+  # the next one up. It ends at a net driven by no buffer (a gate, an
+  # inverter or the clock port), after at most twelve nets. Only the gate
+  # moves, so the other loads of these nets keep their arrival.
+  set chain [list $old_feed]
+  set net $old_feed
+  while {[llength $chain] < 12} {
+    set up_driver [port_clock_driver $net]
+    if {$up_driver eq "" || ![regexp {^BUF} [[[$up_driver getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[$up_driver getInst] findITerm A] getNet]
+    if {$net eq "NULL"} {
+      break
+    }
+    lappend chain $net
+  }
+
+  set best $old_feed
+  set best_error [expr {abs($before - $clock_mean)}]
+  foreach candidate $chain {
+    $clock_input disconnect
+    $clock_input connect $candidate
+    estimate_parasitics -placement
+    set error [expr {abs([port_clock_mean $clock_pins] - $clock_mean)}]
+    if {$error < $best_error} {
+      set best $candidate
+      set best_error $error
+    }
+  }
+  $clock_input disconnect
+  $clock_input connect $best
+  estimate_parasitics -placement
+  set after [port_clock_mean $clock_pins]
+  if {$best eq $old_feed} {
+    utl::info FLW 985 "$group: the gate [$gate getName] stays on [$old_feed getName] at [format %.1f $before] ps."
+    return
+  }
+  utl::info FLW 986 "$group: the gate [$gate getName] moved from [$old_feed getName] to [$best getName]; its [llength $clock_pins] registers from [format %.1f $before] to [format %.1f $after] ps."
+  port_clock_remove_unloaded $old_feed
+  estimate_parasitics -placement
+}
+
 # Timing must be current before arrivals are read.
 report_worst_slack -min
 
@@ -147,6 +261,7 @@ foreach {group patterns} $port_clock_groups {
   set branch_index 0
   dict for {root_name members} $branches {
     set clock_pins [dict values $members]
+    port_clock_move_gate $group $root_name $clock_pins $clock_mean
     set before [port_clock_mean $clock_pins]
     if {abs($before - $clock_mean) <= 5.0} {
       utl::info FLW 994 "$group: [llength $clock_pins] registers under $root_name at [format %.1f $before] ps, left as they are."
