@@ -78,9 +78,15 @@ export SCAN_CHAIN_FILE_CTS    = $(PROJECT_ROOT)/build/flow/reports/scan_chains_c
 
 # Timing repair
 # Repair sees SS and FF together. The margins cover the difference between
-# the flow's parasitics and sign-off's extraction.
-export SETUP_SLACK_MARGIN = 10
+# the flow's parasitics and sign-off's extraction. With a setup margin of
+# 10 ps the second layout missed setup by 22.7 ps at SS with the extracted
+# wires, so the margin is 25 ps.
+export SETUP_SLACK_MARGIN = 25
 export HOLD_SLACK_MARGIN  = 15
+# Slew is repaired to 20% under the limit of 320 ps, since routed wires are
+# longer than the estimates: the second layout, repaired to the limit itself,
+# ended with 45 to 52 pins over it, the worst at 356 ps.
+export SLEW_MARGIN = 20
 
 # Clock tree
 # flow/cts_pre.tcl builds the clk trunk from the west pin to the middle of the
@@ -135,14 +141,14 @@ endef
 $(call stage_settings,synth,SYNTH_HDL_FRONTEND SYNTH_HIERARCHICAL SYNTH_MINIMUM_KEEP_SIZE \
   ASAP7_USE_VT CORNER ADDER_MAP_FILE SYNTH_ARGS DONT_USE_CELLS ADDITIONAL_LIBS)
 $(call stage_settings,floorplan,DIE_AREA CORE_AREA MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y CORNERS)
-$(call stage_settings,place,PLACE_DENSITY GPL_ROUTABILITY_DRIVEN MIN_ROUTING_LAYER MAX_ROUTING_LAYER)
+$(call stage_settings,place,PLACE_DENSITY GPL_ROUTABILITY_DRIVEN MIN_ROUTING_LAYER MAX_ROUTING_LAYER SLEW_MARGIN)
 
 $(FLOW_RESULTS)/1_1_yosys_canonicalize.rtlil: $(FLOW_INPUTS)/synth.settings
 $(FLOW_RESULTS)/2_1_floorplan.odb: $(FLOW_INPUTS)/floorplan.settings \
   $(FLOW_INPUTS)/flow/outline.tcl $(FLOW_INPUTS)/flow/pins.tcl $(FLOW_INPUTS)/flow/scan_swap.tcl
 $(FLOW_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_INPUTS)/flow/outline.tcl
 $(call stage_settings,cts,SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN SKIP_CTS_REPAIR_TIMING CTS_BUF_LIST)
-$(call stage_settings,grt,GLOBAL_ROUTE_ARGS)
+$(call stage_settings,grt,GLOBAL_ROUTE_ARGS SLEW_MARGIN)
 $(call stage_settings,route,DETAILED_ROUTE_END_ITERATION)
 $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_INPUTS)/place.settings $(FLOW_INPUTS)/flow/scan_stitch.tcl
 $(FLOW_RESULTS)/4_1_cts.odb: $(FLOW_INPUTS)/cts.settings \

@@ -13,7 +13,11 @@
 #   */stage1* inside a *sync* instance);
 # - chain k runs from scan_in[k] to scan_out[k]. The SDFH flops have only QN,
 #   so each stage inverts: the value at scan_out[k] after a shift of L cycles
-#   is scan_in[k] inverted L times.
+#   is scan_in[k] inverted L times;
+# - each scan_in port drives its chain through a BUFx2 of its own at the
+#   port. The flow buffers the input ports before this script runs, when the
+#   scan inputs had no load yet, and in the second layout scan_in[0] met the
+#   first flop of chain 0 directly.
 # The chain order is written to $::env(SCAN_CHAIN_FILE) when that is set, one
 # line a chain: the chain number, then the flops from scan_in to scan_out,
 # with the latch named where it stands.
@@ -152,6 +156,7 @@ if {$next != [llength $clk_order]} {
 
 # Lockup latch behind the pclk flops
 set lockup_master [$db findMaster $lockup_master_name]
+set port_buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 if {$lockup_master eq "NULL"} {
   utl::error FLW 945 "No $lockup_master_name in the libraries."
 }
@@ -186,7 +191,15 @@ for {set chain 0} {$chain < $num_chains} {incr chain} {
   if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
     utl::error FLW 946 "No scan_in\[$chain\] or scan_out\[$chain\] port."
   }
-  set in_net [$scan_in getNet]
+  set port_net [$scan_in getNet]
+  set port_buffer [odb::dbInst_create $block $port_buffer_master "scan_in_${chain}_buffer"]
+  set port_box [$scan_in getBBox]
+  $port_buffer setLocation [expr {([$port_box xMin] + [$port_box xMax]) / 2}] \
+    [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+  $port_buffer setPlacementStatus PLACED
+  [$port_buffer findITerm A] connect $port_net
+  set in_net [odb::dbNet_create $block "scan_in_${chain}_buffered"]
+  [$port_buffer findITerm Y] connect $in_net
   set names {}
   if {$chain == 0} {
     foreach inst $pclk_order {
