@@ -77,15 +77,53 @@ cts: place
 route: cts
 	$(ORFS) route
 
+# Setup ECO on the routed database (flow/eco.tcl), as the flow variant eco:
+# threshold swaps on the failing setup paths, timed with the final stage's
+# extracted parasitics, then the flow's final report (a new extraction) and
+# GDS of the result. Sign-off, the own checks and the views read the ECO's
+# results.
+ECO_RESULTS := $(FLOW_BUILD)/orfs/results/asap7/tdmr_detector/eco
+ECO_LOGS    := $(FLOW_BUILD)/orfs/logs/asap7/tdmr_detector/eco
+ECO_SETUP_MARGIN := 5
+.PHONY: eco
+$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef \
+  flow/eco.tcl flow/layer_rc.tcl constraints/flow.sdc
+	@mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
+	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	ECO_IN_DB=$(FLOW_RESULTS)/6_final.odb ECO_IN_SPEF=$(FLOW_RESULTS)/6_final.spef ECO_OUT_DB=$@.tmp \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) FLOW_INPUTS=$(FLOW_INPUTS) \
+	  TDMR_FLOW_SDC=$(FLOW_INPUTS)/constraints/flow.sdc \
+	  $(RUN_OPENROAD) flow/eco.tcl 2>&1 | tee $(ECO_LOGS)/6_0_eco.log
+	mv $@.tmp $@
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+eco: $(ECO_RESULTS)/6_final.gds
+
+# The ECO's check must stop a repair that resizes cells.
+.PHONY: eco-test
+eco-test:
+	@mkdir -p $(FLOW_BUILD)/bad_eco
+	@if ECO_IN_DB=$(FLOW_RESULTS)/6_final.odb ECO_IN_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	  ECO_OUT_DB=$(FLOW_BUILD)/bad_eco/out.odb ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  ECO_SEQUENCE=sizeup,vt_swap FLOW_INPUTS=$(FLOW_INPUTS) \
+	  TDMR_FLOW_SDC=$(FLOW_INPUTS)/constraints/flow.sdc \
+	  $(RUN_OPENROAD) flow/eco.tcl > $(FLOW_BUILD)/bad_eco/eco.log 2>&1; then \
+	  echo "the ECO's check passed a repair that resized cells"; exit 1; fi
+	@grep -q "FLW-1004" $(FLOW_BUILD)/bad_eco/eco.log || \
+	  { echo "the ECO failed the resizing repair for another reason"; tail -n 5 $(FLOW_BUILD)/bad_eco/eco.log; exit 1; }
+	@echo "the ECO's check stopped the resizing repair"
+
 # The files that sign-off reads: the synthesised netlist, the routed database
-# and the GDS.
+# after the ECO and its GDS.
 LEVEL_DIR := build/tdmr_detector
 layout: route
 	$(ORFS) finish
+	$(MAKE) --no-print-directory eco
 	@mkdir -p $(LEVEL_DIR)
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(LEVEL_DIR)/synth.v
-	cp $(FLOW_RESULTS)/6_final.odb $(LEVEL_DIR)/final.odb
-	cp $(FLOW_RESULTS)/6_final.gds $(LEVEL_DIR)/final.gds
+	cp $(ECO_RESULTS)/6_final.odb $(LEVEL_DIR)/final.odb
+	cp $(ECO_RESULTS)/6_final.gds $(LEVEL_DIR)/final.gds
 
 # Picture of a database for runs/ (make picture PICTURE_DB=...)
 PICTURE_DB ?= $(FLOW_RESULTS)/5_1_grt.odb
@@ -201,8 +239,8 @@ four-state-test:
 # it, then the project's own checks of the final database and netlist and the
 # hand-off views. Every step runs even when one before it failed, and the
 # summary counts them.
-FINAL_DB   := $(FLOW_RESULTS)/6_final.odb
-FINAL_SPEF := $(FLOW_RESULTS)/6_final.spef
+FINAL_DB   := $(ECO_RESULTS)/6_final.odb
+FINAL_SPEF := $(ECO_RESULTS)/6_final.spef
 SIGNOFF_RECORD ?= --record
 
 .PHONY: signoff signoff-run check-scan-final check-layout check-layout-test loop-paths \
@@ -212,7 +250,7 @@ signoff-run:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
 
 check-scan-final:
-	python3 tests/scan/run.py $(FLOW_RESULTS)/6_final.v $(FLOW_REPORTS)/scan_chains_cts.txt build/scan/final
+	python3 tests/scan/run.py $(ECO_RESULTS)/6_final.v $(FLOW_REPORTS)/scan_chains_cts.txt build/scan/final
 
 # Own checks of the final database: SLVT share, pins, the floorplan check
 # again, and the clock tree at the port registers at SS and FF
@@ -252,7 +290,7 @@ loop-paths-test:
 	@echo "the loop report rejected the false path"
 
 SIGNOFF_STEPS := signoff-run check-scan-final check-layout check-layout-test loop-paths \
-  loop-paths-test four-state views
+  loop-paths-test eco-test four-state views
 signoff: layout
 	@mkdir -p $(FLOW_REPORTS)
 	@passed=0; failed=0; \

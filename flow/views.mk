@@ -2,7 +2,7 @@
 
 VIEWS_DIR  ?= build/views
 VIEWS_WORK := build/views/work
-FINAL_DB   := $(FLOW_RESULTS)/6_final.odb
+FINAL_DB   := $(ECO_RESULTS)/6_final.odb
 SDC_VIEWS  := $(foreach mode,$(MODES),$(VIEWS_DIR)/$(mode).sdc $(VIEWS_DIR)/$(mode)_resolved.sdc)
 VIEW_FILES := $(addprefix $(VIEWS_DIR)/tdmr_detector,.lef _ss.lib _ff.lib .v .spef .gds) $(SDC_VIEWS)
 
@@ -46,11 +46,11 @@ $(VIEWS_DIR)/tdmr_detector.v: $(FINAL_DB) flow/views_netlist.tcl flow/libs.tcl
 	@mkdir -p $(@D) $(VIEWS_WORK)
 	VIEWS_DB=$< VIEWS_NETLIST=$@ $(RUN_OPENROAD) flow/views_netlist.tcl | tee $(VIEWS_WORK)/netlist.log
 
-$(VIEWS_DIR)/tdmr_detector.spef: $(FLOW_RESULTS)/6_final.spef $(FINAL_DB)
+$(VIEWS_DIR)/tdmr_detector.spef: $(ECO_RESULTS)/6_final.spef $(FINAL_DB)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/tdmr_detector.gds: $(FLOW_RESULTS)/6_final.gds
+$(VIEWS_DIR)/tdmr_detector.gds: $(ECO_RESULTS)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 

@@ -1,0 +1,137 @@
+# ECO on the routed and extracted database: setup by threshold swaps
+#
+# Reads the final stage's database with the parasitics that the final stage
+# extracted, at SS and FF together, and repairs setup by swapping cells on
+# the failing paths to their twins of another threshold voltage. In ASAP7
+# the LVT and SLVT twins share footprint and pins, so no cell moves and no
+# wire changes, and the routed database stays routed. The script stops with
+# an error if a cell moved or a net gained or lost a pin. Repairs that need
+# new cells (hold buffers, slew buffers) are not made here; the timing and
+# the electrical limits after the swaps are reported, and sign-off judges
+# the result.
+#
+# Inputs (environment):
+#   ECO_IN_DB          the flow's 6_final.odb
+#   ECO_IN_SPEF        its 6_final.spef (one extraction, read at both corners)
+#   ECO_OUT_DB         the database to write
+#   ECO_SETUP_MARGIN   setup repair margin in ps
+#   ECO_SEQUENCE       the resizer's moves, vt_swap unless set; make eco-test
+#                      sets sizeup,vt_swap to see the check below fail
+#   FLOW_HOME, FLOW_INPUTS, TDMR_FLOW_SDC
+
+foreach name {ECO_IN_DB ECO_IN_SPEF ECO_OUT_DB ECO_SETUP_MARGIN FLOW_HOME FLOW_INPUTS TDMR_FLOW_SDC} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    utl::error FLW 1001 "$name is not set."
+  }
+}
+foreach name {ECO_IN_DB ECO_IN_SPEF TDMR_FLOW_SDC} {
+  if {![file exists $::env($name)]} {
+    utl::error FLW 1002 "$name: no file $::env($name)."
+  }
+}
+
+# Liberty at SS and FF; the SRAMs' typical views serve both.
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+define_corners slow fast
+foreach {corner tag} {slow SS fast FF} {
+  foreach vt {LVT SLVT} {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+      read_liberty -corner $corner [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_2*.lib*]
+    }
+  }
+  read_liberty -corner $corner $lib_dir/fakeram7_64x256.lib
+  read_liberty -corner $corner $lib_dir/fakeregfile_128x64.lib
+}
+
+read_db $::env(ECO_IN_DB)
+set block [ord::get_db_block]
+# The resizer needs wire values even when it only swaps cells.
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+source $::env(FLOW_INPUTS)/flow/layer_rc.tcl
+# The resizer keeps the global router informed of each cell it touches, and
+# crashes in the router (addDirtyNet) when the router holds no routes, so a
+# global route of the design comes first. The cells' wires stay as they are;
+# the extracted parasitics are read after it and replace its estimates.
+set_global_routing_layer_adjustment M2-M7 0.25
+set_routing_layers -signal M2-M7 -clock M2-M7
+global_route -congestion_iterations 60 -allow_congestion
+estimate_parasitics -global_routing
+read_spef -corner slow $::env(ECO_IN_SPEF)
+read_spef -corner fast $::env(ECO_IN_SPEF)
+
+# The SDC with the tree built, as after the clock tree stage, so that the
+# port budgets follow the extracted clock arrivals.
+set ::clock_tree_built 1
+source $::env(TDMR_FLOW_SDC)
+set_propagated_clock [all_clocks]
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+
+proc eco_report {title} {
+  puts "\n== $title"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+  foreach corner {slow fast} {
+    puts "-- corner $corner"
+    report_checks -path_delay min_max -corner $corner -format end -group_path_count 3
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+proc eco_slvt_share {} {
+  set slvt 0
+  set cells 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE"} {
+      continue
+    }
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  return [format "%d of %d core cells SLVT (%.2f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
+}
+
+proc eco_placement {} {
+  # Each instance with its place, orientation and master, the master named
+  # without its threshold (_L or _SL), and each net with its pins.
+  set block [ord::get_db_block]
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    regsub {_ASAP7_75t_S?L$} [[$inst getMaster] getName] {} twin
+    dict set places [$inst getName] "[$inst getLocation] [$inst getOrient] $twin"
+  }
+  set pins [dict create]
+  foreach net [$block getNets] {
+    set items {}
+    foreach it [$net getITerms] {
+      lappend items "[[$it getInst] getName]/[[$it getMTerm] getName]"
+    }
+    dict set pins [$net getName] [lsort $items]
+  }
+  return [list $places $pins]
+}
+
+eco_report "before the ECO, extracted parasitics"
+utl::info FLW 1006 "Before the ECO: [eco_slvt_share]."
+lassign [eco_placement] places_before pins_before
+
+# Only threshold swaps: the Liberty files carry no footprints, so the
+# resizer's footprint match would also allow wider drive strengths.
+set sequence [expr {[info exists ::env(ECO_SEQUENCE)] && $::env(ECO_SEQUENCE) ne "" ? $::env(ECO_SEQUENCE) : "vt_swap"}]
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence $sequence -skip_last_gasp \
+  -verbose
+
+lassign [eco_placement] places_after pins_after
+if {$places_after ne $places_before} {
+  utl::error FLW 1004 "The ECO's repair added, removed, moved or resized cells."
+}
+if {$pins_after ne $pins_before} {
+  utl::error FLW 1005 "The ECO's repair changed the pins of a net."
+}
+utl::info FLW 1007 "After the ECO: [eco_slvt_share]; no cell moved and no net changed."
+
+eco_report "after the ECO, with the extracted parasitics of the unchanged wires"
+write_db $::env(ECO_OUT_DB)
