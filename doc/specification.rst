@@ -778,7 +778,16 @@ pin check                           one pin for each port, the pin count of each
 clock tree report                   insertion delay and skew at the port registers at SS and
                                     FF, reported only, because sign-off's clock check judges
                                     them
+setup ECO check                     the ECO on the routed database moves, adds and resizes no
+                                    cell and changes no net's pins
 ==================================  ============================================================
+
+Setup misses left after routing are repaired by an ECO on the routed
+database (``flow/eco.tcl``, ``make eco``): timed with the extracted wires at
+SS and FF, cells on the failing paths swap to their twin of the other
+threshold voltage, which has the same footprint and pins, so the routing
+stays as it is. The flow's final report then extracts the result again and
+streams its GDS, and sign-off reads that.
 
 The block is one flat macro, so its sign-off timing is already the flat
 timing, and no separate flat run is needed. Results are recorded in

@@ -8,7 +8,8 @@ tree. From the clock tree on, clocks are propagated, hold is repaired at SS
 and FF together, and wires are estimated from placement or from the global
 route. Areas are the flow's cell areas with taps and macros. No run has
 reached the GDS before the second layout's third detailed route, whose
-sign-off run is in ``signoff.rst``.
+sign-off run is in ``second_layout.rst``; the third layout's is in
+``signoff.rst``.
 
 =============================  ==================  ==========  ========  =========  ========  =====  ==========
 run                            stage reached       WNS (ps)    TNS (ps)  hold (ps)  overflow  DRC    area (um2)
@@ -23,6 +24,8 @@ layout 2, clock tree           clock tree          +6.9        --        -31.1  
 layout 2, global route         global route        --          --        --         6 (M6)    --     --
 layout 2, stock global route   detailed route      +10.3       --        +15.0      0         98 *   18,822
 layout 2, routed                sign-off            -22.7       -785      -11.8 *    0         40     --
+layout 3, global route         detailed route      +25.4       0         +15.0      0         --     --
+layout 3, routed               sign-off            -9.8        -18.2     -3.0       0         1      --
 =============================  ==================  ==========  ========  =========  ========  =====  ==========
 
 Placement 1 ran on the RTL before the target terms were pipelined, and
@@ -60,5 +63,14 @@ final report"). Its slacks are sign-off's with extracted parasitics; the hold
 figure marked * is ``func`` at FF, and hold in ``shift`` is -407 ps. Its DRC
 column is the router's own count after the seventh pass; sign-off's checker
 finds 28 markers and 6 shorts, and its DRC deck two rules broken at the
-supply grid's stacked vias. ``layout.png`` is now this routed database.
+supply grid's stacked vias.
+
+Layout 3 is the run of ``third_layout.rst``: ``make signoff`` on a clean
+clone of commit "Buffer each scan input at its port, repair slew with a
+margin, raise the setup margin", from synthesis to the sign-off verdict in
+four hours. The supply grid reaches M8 through M7 straps, global routing has
+less M2 and M3, short gated clock nets lose the wide-wire rule, and the
+margins for setup and slew are larger. Its "routed" row is sign-off's
+(``signoff.rst``): hold is at FF in ``func`` and ``shift``, and DRC is the
+router's own count. ``layout.png`` is now this routed database.
 

@@ -1,45 +1,50 @@
-First whole sign-off run
-========================
+Sign-off of the third layout
+============================
 
-``signoff run signoff/tdmr_detector.toml -j 8 --record`` (signoff 1.6d) on
-the second layout: the synthesised netlist, routed database and GDS that
-``make layout`` copies to ``build/tdmr_detector/``, from the flow of commit
-"Keep the notch's system obstructions through the final report" (detailed
-routing restarted from the global route of ``second_layout.rst``). The run
-took 32 minutes. Timing, power and drop rest on the SRAMs' typical-only
-views, so those figures are estimates. The block is one flat macro, so this
-timing is already the flat timing.
+``make signoff NUM_CORES=14 SIGNOFF_CORES=8`` on a clean clone of commit
+"Buffer each scan input at its port, repair slew with a margin, raise the
+setup margin", with an empty build folder: the flow from synthesis to the
+GDS (``third_layout.rst``), then ``signoff run signoff/tdmr_detector.toml -j 8
+--record`` (signoff 1.6d) on the netlist, routed database and GDS in
+``build/tdmr_detector/``, then the project's own checks and the hand-off
+views. It ran from 03:49 to 07:49 on 2026-12-21; the sign-off run took 29
+minutes of it. Timing, power and drop rest on the SRAMs'
+typical-only views, so those figures are estimates. The block is one flat
+macro, so this timing is already the flat timing.
 
 Verdict::
 
-    SIGNOFF FAIL tdmr_detector (not signed off): 6 passed; failed: gatesim, size, equiv, rtl,
-    structure, crossings, placement, macros, grid, antenna, power, ir, corners, parasitics, sdc,
-    constrained, exceptions, record; open: routing, drc, lvs, slack, clocks, electrical;
-    not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF FAIL tdmr_detector (not signed off): 21 passed; failed: lvs, clocks, electrical;
+    open: routing, drc, slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults,
+    record
 
-Every check in the "failed" list failed on one item only, the same in each:
-``nothing fails under the pending row ...: remove the row``. Their own items
-all passed, and the rows, written before the layout existed, are gone from
-``signoff/pending``. The "open" checks fail on items that the pending list
-names:
+``lvs``, ``clocks`` and ``electrical`` failed on one item each, the same in
+each: ``nothing fails under the pending row ...: remove the row``. All their
+own items passed, and their rows are gone from ``signoff/pending``. ``lock``
+found no locked limits beside the clean clone to compare with, and did not
+run. The "open" checks fail on items that the pending list names:
 
 ===========  =====================================================================
 check        what fails
 ===========  =====================================================================
-routing      28 router markers and 6 shorts by the trace, 26 of the markers at
-             x = 40 to 80, y = 40 to 50 um (the configuration table's gated
-             clocks among the branch-metric unit's nets)
-lvs          the same shorts, 5 after joining the two that share VDD
-drc          M6.W.2, 666 markers, and V7.M7.EN.1, 139, in 92 of 459 windows;
-             76,309 more markers in 17 rules that stock blocks break too are
-             not judged
-slack        setup func SS -22.7 ps (85 endpoints); hold func FF -11.8 ps (23);
-             hold shift -407 ps SS, -314 TT, -265 FF (1,856 endpoints each)
-clocks       port skew func 86.4 / 75.4 / 69.0 ps at SS / TT / FF against
-             55.6; clock slew at TT 66.9 ps against 60 on 6 pins, func and shift
-electrical   data slew over 320 ps on 45 to 52 pins, every mode and corner;
-             scan_in[0] meets logic with no buffer
+routing      one M4 metal-spacing marker, VSS and ``net10281`` at (63.48, 31.34)
+             um: the one violation that the detailed router left
+drc          M4.S.1, two markers at the same place, in the 92 of 459 windows that
+             the deck ran on; 110,298 more markers in 18 rules that stock blocks
+             break too are not judged. M6.W.2 and V7.M7.EN.1 are gone.
+slack        setup ``func`` SS -9.8 ps (4 of 16,307 endpoints, -18.2 ps in all,
+             ``u_warmup/metrics_q[33]`` to ``u_llr_unit/path_sum_q[286]``); hold
+             FF -3.0 ps in ``func`` and ``shift`` (2 endpoints,
+             ``u_bmu/out_word[58]`` and ``[199]`` to ``wd_in`` of branch-metric
+             SRAM bank 1)
 ===========  =====================================================================
+
+Against the second layout's run (``second_layout.rst``), routing went from
+28 markers and 6 shorts to one marker, LVS from 5 shorts to none, DRC from
+805 markers in two rules to 2 in one, setup from -22.7 to -9.8 ps, hold in
+``func`` from -11.8 to -3.0 ps, hold in ``shift`` from -407 to -3.0 ps, and
+the clock and electrical checks pass: port skew, clock slew, data slew and
+the port buffer of ``scan_in[0]``.
 
 Figures written to ``runs/signoff.csv``:
 
@@ -51,56 +56,42 @@ bench latency          268 cycles
 cells at synthesis     83,428
 die area               42,834 um2
 core area              41,920 um2 (the checker's, the core's bounding box)
-cell area              11,632 um2 (no fill, decap or tap)
+cell area              11,578 um2 (no fill, decap or tap)
 wire length            685 mm
-power (estimate)       81.6 mW
-setup slack            -22.7 ps (func, SS)
-hold slack             -407 ps (shift, SS)
-timed endpoints        32,740
-exceptions             10, on 3,774 endpoints
+power (estimate)       81.4 mW
+setup slack            -9.8 ps (func, SS)
+hold slack             -3.0 ps (FF)
+timed endpoints        32,737
+exceptions             12, on 5,629 endpoints
 =====================  ================
 
 Causes
 ------
 
-Routing, LVS. The router's last pass left its violations in one patch, and
-the sign-off trace finds the same nets. See ``second_layout.rst``.
+Routing and DRC. The router's sixth and seventh passes each ended with one
+violation, and its final report names this one: a signal wire on M4 too
+close to a VSS shape on M4.
 
-DRC. The markers of both rules stand 2.7 um apart in x on the rows of the
-M8 straps, for instance (58.27, 31.48) and (60.97, 31.48) um at the lower
-edge of an M8 strap that spans y = 31.48 to 33.08 um. They are the supply
-grid's stacked vias from each M5 strap to the M8 strap above it
-(``add_pdn_connect -layers {M5 M8}`` in ``flow/pdn.tcl``), whose M6 and M7
-landings are as tall as the M8 strap, 1.6 um, where the deck allows M6 640
-nm. The flow's router does not check these rules.
+Setup. Three endpoints are ``u_llr_unit/path_sum_q`` registers and one a
+branch-metric clamp register (``u_bmu``); the flow
+met its 25 ps setup margin at global route (+25.4 ps) and routing took
+35 ps of it on these paths.
 
-Setup and hold in ``func``. Routing took 33 ps from the flow's +10.3 ps
-setup margin at global route, and the write data of one branch-metric SRAM
-lost its hold margin. No ECO has run on the routed database yet.
+Hold. The branch-metric SRAM of bank 1 is clocked through a buffer of its
+own from the register tree (``flow/cts_post.tcl``), 160 ps after the
+launching flops of ``u_bmu/out_word``, and its timing view asks 50 ps of hold
+at every corner. The path holds seven hold buffers (BUFx2, LVT) and misses
+by 3.0 ps.
 
-Hold in ``shift``. All 1,856 endpoints are the D inputs of ``clk`` registers
-and the ENA inputs of ``clk`` clock gates, 1,855 of them fed from the
-``pclk`` APB holding registers (``u_apb_if/req_wdata``, ``addr_q``,
-``req_write``, ``req``) and one from ``rst_n``. In ``shift`` both clocks are
-one tester clock, and the ``pclk`` tree (about 85 ps at SS) is about 470 ps
-shorter than the ``clk`` tree, so every ``pclk`` to ``clk`` path misses hold
-by that much. The flow repairs hold in ``func`` only, where the two clocks
-are asynchronous and these paths carry no hold check. In ``shift``,
-``scan_en`` selects every scan flop's SI input and opens every clock gate, so
-nothing is captured through these D and ENA inputs; no exception says so yet.
-
-Clocks. The latest port registers are ``u_fwd/step_valid`` at SS (564.5 ps
-against a mean of 478.1) and ``u_llr_unit/alpha_q[47]`` at TT and FF; why
-their branches are late has not been traced yet. The clock slew misses are
-at ``u_alpha_store/write_slot_q``.
-
-The project's own checks on the same database, run beside it: the scan shift
-simulation of the final netlist passed (7,466 flops in 8 chains), the SLVT
-share is 15.45% (13,900 of 89,941 logic cells), pins and the floorplan check
-passed, and the loop-path report passed (forward +211.9 ps, warm-up
-+57.9 ps, backward +154.6 ps at SS with OCV, no exception). The SLVT, pin,
-port-clock and loop-path checks each rejected their bad copy of this
-database. The port-register report reads the stream registers
-from 460.2 to 514.2 ps at SS (54.0 ps) and 294.7 to 329.1 ps at FF. The
-four-state reset check passed, and ``make views`` wrote the LEF, Liberty at
-SS and FF, netlist, SPEF, GDS and SDC, with the LEF check passing.
+The project's own checks on the same database: the scan shift simulation of
+the final netlist passed (7,466 flops in 8 chains); the SLVT share is 15.64%
+(13,954 of 89,220 logic cells); the pin and floorplan checks passed; the
+loop-path report passed (forward +207.2 ps, warm-up +71.6 ps, backward
++170.7 ps at SS with OCV, no exception); the SLVT, pin, port-clock and
+loop-path checks each rejected their bad copy of this database. The
+port-register report reads the stream port registers (smp, nbr, llr) from
+460.2 to 476.7 ps at SS, a spread of 16.5 ps, and from 285.6 to 308.3 ps at
+FF, 22.7 ps, against the specification's 30 ps. The four-state reset check
+passed, and ``make views`` wrote the LEF, Liberty at SS and FF, netlist,
+SPEF, GDS and SDC, with the LEF check passing. ``make signoff`` ended with
+"7 passed, 1 failed", the failed step being the sign-off run.

@@ -1,0 +1,115 @@
+Third layout: supply grid through M7, from a clean checkout
+=============================================================
+
+This run is ``make signoff NUM_CORES=14 SIGNOFF_CORES=8`` on a clean clone of
+commit "Buffer each scan input at its port, repair slew with a margin, raise
+the setup margin", with an empty build folder, started on 2026-12-21 at
+03:49. Against the second layout it changes:
+
+- the supply grid (``flow/pdn.tcl``): M7 straps, 0.544 um wide, one per net
+  every 5.4 um, join M6 to M8, and the stacked vias from M5 straight to M8
+  are gone, with their 1.6 um tall M6 and M7 landings that broke M6.W.2 and
+  V7.M7.EN.1;
+- global routing gets half of M2 and 65% of M3 (``flow/grt_pre.tcl``);
+- the 94 gated clock nets shorter than 40 um lose the tree's wide-wire rule
+  (``flow/cts_post.tcl``);
+- the llr port registers behind their own clock gate get the gate's clock
+  input moved up the buffer chain (``flow/port_clocks.tcl``);
+- each ``scan_in`` port drives its chain through a buffer at the port
+  (``flow/scan_stitch.tcl``);
+- slew is repaired 20% under its limit and setup to a 25 ps margin
+  (``flow/config.mk``).
+
+Figures are the flow's own at SS with 5% OCV unless a line says otherwise.
+They rest on the SRAMs' typical-only timing views, so they are estimates.
+
+Checks of the grid before the run
+---------------------------------
+
+Before the run, the grid was tried on the second layout's databases, in
+scratch runs that are not part of the flow:
+
+- the GDS of the floorplan with only the grid, through the flow's KLayout
+  deck cut down to its rules from M4 up: the M5-to-M8 stacks gave 2,688
+  M6.W.2 markers; the new grid gave none, and only via-array classes that
+  sign-off counts as stock (V4.M5.AUX.2 2, V5.M6.AUX.2 8, V6.M7.AUX.2 28,
+  V7.M8.AUX.2 147);
+- a static drop analysis of the placed design at 60 mW (20% activity at SS,
+  the macros at 6 and 3 mW), on each grid: worst VDD drop 6.1 mV with the
+  stacks, 6.2 mV with these straps, and 8.3 and 12.0 mV with straps of
+  0.288 um every 5.4 and 10.8 um;
+- a global route of the second layout's clock-tree database with the new
+  grid and less M2 and M3: no overflow, M2 50%, M3 42%, M6 30%, M7 6% used.
+
+Synthesis to global route
+-------------------------
+
+=====================  ============  ==========================================
+stage                  elapsed       result
+=====================  ============  ==========================================
+synthesis              6 min 15 s
+floorplan and grid     1 min         53.97% of the L (18,001 of 33,354 um2)
+global placement       5 min 57 s    eight chains, 853 to 934 clk flops each
+clock tree             25 min 56 s   setup +23.6 ps, hold +10.4 ps after
+                                     repair; 1,694 hold buffers
+global route           19 min 53 s   no overflow after 6 extra rounds; setup
+                                     +25.4 ps, hold +15.0 ps; 186 more hold
+                                     buffers
+=====================  ============  ==========================================
+
+After the tree, ``flow/port_clocks.tcl`` moved the clock gate of
+``u_llr_unit/stage_clk[3]`` from ``delaynet_16`` to ``delaynet_20``, which
+took its twelve registers from 310.0 to 268.6 ps at the fast corner, and
+then gave each of the four stream groups a clock buffer of its own: smp
+306.7 to 274.0, nbr 293.3 to 273.7, llr 298.4 to 275.6 and the gated llr
+group 268.6 to 270.1 ps, against a mean of 274.4 ps over the 7,385 ``clk``
+registers.
+
+Global-route demand after repair:
+
+=====  ========  ==========
+layer  demand    used
+=====  ========  ==========
+M2     234,847   49.9%
+M3     308,356   41.1%
+M4     273,436   38.7%
+M5     164,655   23.5%
+M6     171,674   30.7%
+M7     29,894    6.0%
+=====  ========  ==========
+
+Detailed route
+--------------
+
+=========  ==========  ============  =============================
+iteration  violations  elapsed       second layout
+=========  ==========  ============  =============================
+0          32,164      31 min 51 s   44,032 in 41 min 50 s
+1          5,703       42 min 57 s   9,628 in 57 min 58 s
+2          4,537       27 min 12 s   7,740 in 48 min 25 s
+3          197         16 min 35 s   614 in 43 min 6 s
+4          21          6 min 32 s    125 in 19 min 59 s
+5          1           2 min 19 s    98 in 18 min 47 s
+6          1           0 s           40 in 29 min 28 s
+=========  ==========  ============  =============================
+
+Detailed routing took 2 h 8 min (26 CPU hours) against 4 h 20 min, with a
+peak of 36.3 GB against 39.3 GB. The one violation left is an M4 spacing
+between ``net10281`` and a VSS shape at (63.43, 31.33) um.
+
+The first pass left 8,451 M2 end-of-line keep-out violations (11,484 in the
+second layout) and 17,291 on M2 in all (23,827). Its wire: M2 122.8 mm, M3
+187.9, M4 169.4, M5 92.0, M6 98.4 and M7 17.2 mm, against 151.7, 209.7,
+169.4, 74.5, 70.7 and 11.3 mm.
+
+Final stage
+-----------
+
+The final report took about 6 minutes and the GDS 21 seconds. The final
+report's own drop analysis, with its extraction and vectorless activity
+(217 mW), gave a worst static drop of 9.9 mV on VDD (1.56%) and 10.4 mV on
+VSS (1.66%) from the M9 straps, against 1.89% and 1.69% on the second
+layout's grid. The sign-off run and the own checks are in ``signoff.rst``.
+
+The whole run, from an empty build folder to the verdict, took four hours
+on 14 threads (8 for the sign-off run), of which detailed routing took two.
