@@ -87,14 +87,17 @@ ECO_LOGS    := $(FLOW_BUILD)/orfs/logs/asap7/tdmr_detector/eco
 ECO_SETUP_MARGIN := 5
 .PHONY: eco
 $(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef \
-  flow/eco.tcl flow/layer_rc.tcl constraints/flow.sdc
+  flow/eco.tcl flow/eco_apply.tcl flow/layer_rc.tcl constraints/flow.sdc
 	@mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
 	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	ECO_IN_DB=$(FLOW_RESULTS)/6_final.odb ECO_IN_SPEF=$(FLOW_RESULTS)/6_final.spef ECO_OUT_DB=$@.tmp \
+	ECO_IN_DB=$(FLOW_RESULTS)/6_final.odb ECO_IN_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	  ECO_SWAPS=$(ECO_RESULTS)/eco_swaps.tcl \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) FLOW_INPUTS=$(FLOW_INPUTS) \
 	  TDMR_FLOW_SDC=$(FLOW_INPUTS)/constraints/flow.sdc \
 	  $(RUN_OPENROAD) flow/eco.tcl 2>&1 | tee $(ECO_LOGS)/6_0_eco.log
+	ECO_IN_DB=$(FLOW_RESULTS)/6_final.odb ECO_SWAPS=$(ECO_RESULTS)/eco_swaps.tcl ECO_OUT_DB=$@.tmp \
+	  $(RUN_OPENROAD) flow/eco_apply.tcl 2>&1 | tee $(ECO_LOGS)/6_0_eco_apply.log
 	mv $@.tmp $@
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
@@ -105,7 +108,7 @@ eco: $(ECO_RESULTS)/6_final.gds
 eco-test:
 	@mkdir -p $(FLOW_BUILD)/bad_eco
 	@if ECO_IN_DB=$(FLOW_RESULTS)/6_final.odb ECO_IN_SPEF=$(FLOW_RESULTS)/6_final.spef \
-	  ECO_OUT_DB=$(FLOW_BUILD)/bad_eco/out.odb ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  ECO_SWAPS=$(FLOW_BUILD)/bad_eco/eco_swaps.tcl ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	  ECO_SEQUENCE=sizeup,vt_swap FLOW_INPUTS=$(FLOW_INPUTS) \
 	  TDMR_FLOW_SDC=$(FLOW_INPUTS)/constraints/flow.sdc \
 	  $(RUN_OPENROAD) flow/eco.tcl > $(FLOW_BUILD)/bad_eco/eco.log 2>&1; then \

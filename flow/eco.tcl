@@ -4,22 +4,26 @@
 # extracted, at SS and FF together, and repairs setup by swapping cells on
 # the failing paths to their twins of another threshold voltage. In ASAP7
 # the LVT and SLVT twins share footprint and pins, so no cell moves and no
-# wire changes, and the routed database stays routed. The script stops with
-# an error if a cell moved or a net gained or lost a pin. Repairs that need
-# new cells (hold buffers, slew buffers) are not made here; the timing and
-# the electrical limits after the swaps are reported, and sign-off judges
-# the result.
+# wire needs to change. The script stops with an error if a cell moved or a
+# net gained or lost a pin. Repairs that need new cells (hold buffers, slew
+# buffers) are not made here; the timing and the electrical limits after the
+# swaps are reported, and sign-off judges the result.
+#
+# The resizer needs the global router in this session, and the router drops
+# the wires of every net on a cell that changes master (in the first trial,
+# 38 nets were left open). So this script writes only the list of swaps, and
+# flow/eco_apply.tcl makes them on a fresh copy of the routed database.
 #
 # Inputs (environment):
 #   ECO_IN_DB          the flow's 6_final.odb
 #   ECO_IN_SPEF        its 6_final.spef (one extraction, read at both corners)
-#   ECO_OUT_DB         the database to write
+#   ECO_SWAPS          the list of swaps to write (Tcl: instance, master, ...)
 #   ECO_SETUP_MARGIN   setup repair margin in ps
 #   ECO_SEQUENCE       the resizer's moves, vt_swap unless set; make eco-test
 #                      sets sizeup,vt_swap to see the check below fail
 #   FLOW_HOME, FLOW_INPUTS, TDMR_FLOW_SDC
 
-foreach name {ECO_IN_DB ECO_IN_SPEF ECO_OUT_DB ECO_SETUP_MARGIN FLOW_HOME FLOW_INPUTS TDMR_FLOW_SDC} {
+foreach name {ECO_IN_DB ECO_IN_SPEF ECO_SWAPS ECO_SETUP_MARGIN FLOW_HOME FLOW_INPUTS TDMR_FLOW_SDC} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     utl::error FLW 1001 "$name is not set."
   }
@@ -117,6 +121,10 @@ proc eco_placement {} {
 eco_report "before the ECO, extracted parasitics"
 utl::info FLW 1006 "Before the ECO: [eco_slvt_share]."
 lassign [eco_placement] places_before pins_before
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
 
 # Only threshold swaps: the Liberty files carry no footprints, so the
 # resizer's footprint match would also allow wider drive strengths.
@@ -134,4 +142,16 @@ if {$pins_after ne $pins_before} {
 utl::info FLW 1007 "After the ECO: [eco_slvt_share]; no cell moved and no net changed."
 
 eco_report "after the ECO, with the extracted parasitics of the unchanged wires"
-write_db $::env(ECO_OUT_DB)
+
+set swaps {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ne [dict get $masters_before [$inst getName]]} {
+    lappend swaps [$inst getName] $master
+  }
+}
+set out [open $::env(ECO_SWAPS) w]
+puts $out "# Threshold swaps of flow/eco.tcl: instance, new master"
+puts $out [list set eco_swaps $swaps]
+close $out
+utl::info FLW 1008 "[expr {[llength $swaps] / 2}] swaps written to $::env(ECO_SWAPS)."

@@ -87,6 +87,19 @@ Open, each with its figure and cause in [signoff/pending](signoff/pending):
 - the lock comparison did not run in the clean checkout, which has no locked
   limits beside it; the working tree's runs compare them.
 
+Known weaknesses, not failures of any check:
+
+- the clock insertion delay is 460 to 477 ps at SS at the stream port
+  registers, against about 300 ps in the specification's clock-tree table;
+- the DRC deck ran on 92 of the die's 459 windows, as sign-off draws them;
+- sign-off's RTL match rests on 20,000 random cycles for 5 of its 24,071
+  compare points, not on a proof;
+- three control mutants survive the bench ([runs/mutants.rst](runs/mutants.rst));
+- every timing, power and drop figure rests on the SRAMs' typical-only
+  views, so they are estimates;
+- some flow scripts share message numbers (FLW 941, 961, 971 to 974, 981,
+  991), so a number alone does not name its script.
+
 ## Using it
 
 The tools the project needs are on the build machine: `signoff` (the sign-off
