@@ -26,6 +26,7 @@ layout 2, stock global route   detailed route      +10.3       --        +15.0  
 layout 2, routed                sign-off            -22.7       -785      -11.8 *    0         40     --
 layout 3, global route         detailed route      +25.4       0         +15.0      0         --     --
 layout 3, routed               sign-off            -9.8        -18.2     -3.0       0         1      --
+layout 3, setup ECO            sign-off            -3.1        -3.1      -3.0       0         1      --
 =============================  ==================  ==========  ========  =========  ========  =====  ==========
 
 Placement 1 ran on the RTL before the target terms were pipelined, and
@@ -72,5 +73,7 @@ four hours. The supply grid reaches M8 through M7 straps, global routing has
 less M2 and M3, short gated clock nets lose the wide-wire rule, and the
 margins for setup and slew are larger. Its "routed" row is sign-off's
 (``signoff.rst``): hold is at FF in ``func`` and ``shift``, and DRC is the
-router's own count. ``layout.png`` is now this routed database.
+router's own count. The "setup ECO" row is the same layout after the
+threshold swaps of ``make eco`` (``third_layout.rst``), signed off again.
+``layout.png`` is now this routed database.
 

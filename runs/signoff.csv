@@ -9,8 +9,8 @@ tdmr_detector,exceptions,12
 tdmr_detector,hold_slack_ns,-0.003022
 tdmr_detector,max_delays_ns,1.111
 tdmr_detector,period_ns,1.111
-tdmr_detector,power_mw,81.4483
-tdmr_detector,setup_slack_ns,-0.009781
+tdmr_detector,power_mw,81.4491
+tdmr_detector,setup_slack_ns,-0.003121
 tdmr_detector,synth_cells,83428
 tdmr_detector,timed_endpoints,32737
 tdmr_detector,wire_length_um,684966

@@ -1,6 +1,13 @@
 Sign-off of the third layout
 ============================
 
+Two sign-off runs of the third layout are recorded here: the one of
+``make signoff`` from the clean checkout, before the setup ECO, and one
+after the ECO (last section), whose figures are in ``runs/signoff.csv``.
+
+Before the ECO
+--------------
+
 ``make signoff NUM_CORES=14 SIGNOFF_CORES=8`` on a clean clone of commit
 "Buffer each scan input at its port, repair slew with a margin, raise the
 setup margin", with an empty build folder: the flow from synthesis to the
@@ -66,7 +73,7 @@ exceptions             12, on 5,629 endpoints
 =====================  ================
 
 Causes
-------
+~~~~~~
 
 Routing and DRC. The router's sixth and seventh passes each ended with one
 violation, and its final report names this one: a signal wire on M4 too
@@ -95,3 +102,38 @@ FF, 22.7 ps, against the specification's 30 ps. The four-state reset check
 passed, and ``make views`` wrote the LEF, Liberty at SS and FF, netlist,
 SPEF, GDS and SDC, with the LEF check passing. ``make signoff`` ended with
 "7 passed, 1 failed", the failed step being the sign-off run.
+
+After the setup ECO
+-------------------
+
+``make layout`` of commit "Make the ECO's threshold swaps on a fresh copy of
+the routed database" in the same clean clone (only the ECO and its final
+report ran, ``third_layout.rst``), then ``make signoff-run SIGNOFF_CORES=8``
+(signoff 1.6d), 34 minutes. Every check that is not listed below passed,
+LVS and parasitics among them; no pending row is left without a failure.
+The figures written to ``runs/signoff.csv`` are those of the table above
+but setup slack -3.1 ps and power 81.4 mW. The own checks ran again on the ECO's database
+beside it (``check-scan-final``, ``check-layout``, ``loop-paths``): all
+passed, with an SLVT share of 15.66% (13,970 of 89,220 logic cells) and the
+loop slacks unchanged. The views were not written again.
+
+Verdict::
+
+    SIGNOFF OPEN tdmr_detector (not signed off): 24 passed; open: routing, drc, slack;
+    not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+=============  =====================================================================
+check          what fails
+=============  =====================================================================
+slack          setup ``func`` SS -3.1 ps on 1 endpoint (``u_warmup/metrics_q[33]``
+               to ``u_llr_unit/path_sum_q[286]``); hold FF -3.0 ps in ``func`` and
+               ``shift``, as before the ECO
+routing        the same M4 spacing marker
+drc            the same two M4.S.1 markers
+=============  =====================================================================
+
+The ECO timed that setup path at +5.1 ps with the flow's final-report
+extraction; sign-off's own extraction puts it 8 ps slower, so the ECO's 5 ps
+margin did not cover the difference. Sign-off writes its extraction per
+corner (``build/signoff/tdmr_detector/parasitics/``), and an ECO that reads
+those would time the paths as sign-off does; that is not done yet.

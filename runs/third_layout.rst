@@ -113,3 +113,26 @@ layout's grid. The sign-off run and the own checks are in ``signoff.rst``.
 
 The whole run, from an empty build folder to the verdict, took four hours
 on 14 threads (8 for the sign-off run), of which detailed routing took two.
+
+Setup ECO
+---------
+
+After the run above, commit "Add the setup ECO on the routed database as a
+scripted stage" made ``make eco`` part of ``make layout``, and the clean
+clone was brought up to it; the flow's stages were up to date and only the
+ECO ran. Timed with the final report's extraction at SS and FF, it found
+the sign-off figures again (setup -9.8 ps, hold -3.0 ps, TNS -18.2 ps) and
+swapped 16 cells from LVT to SLVT, which took setup to +5.1 ps, the 5 ps
+margin met, with hold unchanged.
+
+In that first form the script wrote the database from the session in which
+the resizer had run, and sign-off's LVS then found 38 open nets (and its
+parasitics check failed on them): the global router, which the resizer
+needs in the session, drops the wires of every net on a cell that changes
+master. That run was stopped. Commit "Make the ECO's threshold swaps on a
+fresh copy of the routed database" splits the script: ``flow/eco.tcl`` writes
+the list of swaps, and ``flow/eco_apply.tcl`` makes them on a fresh copy of
+the routed database and stops if a net lost its wire. With it the same 16
+swaps kept all 89,939 routed nets, and the final report's extraction of the
+result matched the routed database's (840,624 wires). ``make eco`` took
+11 minutes on 8 threads. Its sign-off is in ``signoff.rst``.

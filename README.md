@@ -10,12 +10,12 @@ ASAP7, as one flat hard macro with seven SRAMs for an L-shaped slot.
 The design is **not signed off**. The RTL is frozen. The third layout ran
 from a clean checkout of commit `abd7f26` through scan, the clock tree,
 global and detailed routing to the GDS, and `make signoff` ran the whole
-sign-off on it: **SIGNOFF FAIL**, with 21 checks passing, three open on
-small misses and three failing only because their pending rows must go
-([runs/signoff.rst](runs/signoff.rst)). What is left: setup misses by
-9.8 ps on 4 endpoints and hold by 3.0 ps on 2 SRAM write-data inputs, and
-one M4 spacing violation that the detailed router left (it also makes the
-DRC check's two markers).
+sign-off on it to a verdict (SIGNOFF FAIL, 21 checks passing). With the
+setup ECO of commit `eee4fd8` on the same layout, sign-off reads
+**SIGNOFF OPEN**: 24 checks pass, and three stay open on small misses
+([runs/signoff.rst](runs/signoff.rst)): setup by 3.1 ps on one endpoint,
+hold by 3.0 ps on two SRAM write-data inputs, and one M4 spacing violation
+that the detailed router left (also the DRC check's two markers).
 
 ![Routed layout of the third layout, clock nets drawn](runs/layout.png)
 
@@ -23,7 +23,8 @@ DRC check's two markers).
 
 Figures come from commit `abd7f26` ("Buffer each scan input at its port,
 repair slew with a margin, raise the setup margin"): the third layout and
-its sign-off run from a clean checkout, recorded in
+its sign-off run from a clean checkout, and from commit `eee4fd8` for the
+rows that the setup ECO changes (setup, SLVT share), recorded in
 [runs/third_layout.rst](runs/third_layout.rst) and
 [runs/signoff.rst](runs/signoff.rst), except where a row names another run.
 Timing, power and drop rest on the SRAMs' typical-only timing views, so they
@@ -40,10 +41,10 @@ are estimates.
 | utilization of the L at the floorplan | 54% | 53.97% | `make floorplan` |
 | scan | 8 chains, balanced | 8 chains of 933 or 934 flops; 7,466 flops flushed in simulation of the final netlist | `make check-scan-final` |
 | skew among the stream port registers | 30 ps | 16.5 ps at SS, 22.7 ps at FF on the routed design; sign-off's port skew over all port registers passes | `make check-layout`, sign-off `clocks` |
-| setup at SS, func | 0 ps | -9.8 ps (4 endpoints) on the routed design; +25.4 ps at global route | [runs/signoff.rst](runs/signoff.rst) |
+| setup at SS, func | 0 ps | -3.1 ps (1 endpoint) after the setup ECO; -9.8 ps (4 endpoints) before it; +25.4 ps at global route | [runs/signoff.rst](runs/signoff.rst) |
 | hold, every corner and mode | 0 ps | -3.0 ps at FF in func and shift (2 endpoints, SRAM write data); shift was -407 ps in the second layout | [runs/signoff.rst](runs/signoff.rst) |
 | clock insertion delay at SS | about 300 ps | 460 to 477 ps at the stream port registers; 533 ps median in the first layout | `make check-layout`, [runs/clock_tree.rst](runs/clock_tree.rst) |
-| SLVT share of cells | at most 35% | 15.64% of the final netlist's logic cells | `make check-layout` |
+| SLVT share of cells | at most 35% | 15.66% of the final netlist's logic cells after the ECO (15.64% before) | `make check-layout` |
 | global route overflow | 0 | 0 | [runs/third_layout.rst](runs/third_layout.rst) |
 | hold buffers | no target | 1,694 after the tree, 186 more at global route | [runs/third_layout.rst](runs/third_layout.rst) |
 | state-metric loops at SS (forward, warm-up, backward) | 0 ps, no exception | +207.2, +71.6, +170.7 ps on the routed design with extracted parasitics | `make loop-paths` |
@@ -75,10 +76,10 @@ corners, parasitics and constraints.
 
 Open, each with its figure and cause in [signoff/pending](signoff/pending):
 
-- setup in `func` at SS, -9.8 ps on 4 endpoints. The setup ECO
-  (`make eco`, threshold swaps on the routed database with its extracted
-  wires) is part of `make layout` since commit `f8aadd1`, after the clean
-  run's commit; its sign-off on this layout is not recorded yet;
+- setup in `func` at SS, -3.1 ps on one endpoint after the setup ECO
+  (`make eco`, threshold swaps on the routed database), which timed it at
+  +5.1 ps with the flow's extraction: the ECO's 5 ps margin is short of
+  sign-off's extraction, which the ECO does not read yet;
 - hold at FF, -3.0 ps on the write data of branch-metric SRAM bank 1, in
   `func` and `shift`: the path holds seven LVT hold buffers already, so the
   fix needs new cells and a routing ECO, which the ECO stage does not do yet;
