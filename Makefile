@@ -77,14 +77,17 @@ cts: place
 route: cts
 	$(ORFS) route
 
-# Setup ECO on the routed database (flow/eco.tcl), as the flow variant eco:
-# threshold swaps on the failing setup paths, timed with the final stage's
-# extracted parasitics, then the flow's final report (a new extraction) and
-# GDS of the result. Sign-off, the own checks and the views read the ECO's
-# results.
+# ECO on the routed database (flow/eco.tcl), as the flow variant eco:
+# threshold swaps, timed with the final stage's extracted parasitics, of the
+# clock buffers of SRAMs with inputs under the hold margin and of cells on
+# the failing setup paths; then the flow's final report (a new extraction)
+# and GDS of the result. Sign-off, the own checks and the views read the
+# ECO's results.
 ECO_RESULTS := $(FLOW_BUILD)/orfs/results/asap7/tdmr_detector/eco
 ECO_LOGS    := $(FLOW_BUILD)/orfs/logs/asap7/tdmr_detector/eco
 ECO_SETUP_MARGIN := 5
+# A block's hold inside a flat top reads a few ps worse than alone.
+ECO_HOLD_MARGIN  := 5
 .PHONY: eco
 $(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef \
   flow/eco.tcl flow/eco_apply.tcl flow/layer_rc.tcl constraints/flow.sdc
@@ -93,7 +96,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final
 	cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	ECO_IN_DB=$(FLOW_RESULTS)/6_final.odb ECO_IN_SPEF=$(FLOW_RESULTS)/6_final.spef \
 	  ECO_SWAPS=$(ECO_RESULTS)/eco_swaps.tcl \
-	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) FLOW_INPUTS=$(FLOW_INPUTS) \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) FLOW_INPUTS=$(FLOW_INPUTS) \
 	  TDMR_FLOW_SDC=$(FLOW_INPUTS)/constraints/flow.sdc \
 	  $(RUN_OPENROAD) flow/eco.tcl 2>&1 | tee $(ECO_LOGS)/6_0_eco.log
 	ECO_IN_DB=$(FLOW_RESULTS)/6_final.odb ECO_SWAPS=$(ECO_RESULTS)/eco_swaps.tcl ECO_OUT_DB=$@.tmp \
@@ -109,6 +112,7 @@ eco-test:
 	@mkdir -p $(FLOW_BUILD)/bad_eco
 	@if ECO_IN_DB=$(FLOW_RESULTS)/6_final.odb ECO_IN_SPEF=$(FLOW_RESULTS)/6_final.spef \
 	  ECO_SWAPS=$(FLOW_BUILD)/bad_eco/eco_swaps.tcl ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  ECO_SEQUENCE=sizeup,vt_swap FLOW_INPUTS=$(FLOW_INPUTS) \
 	  TDMR_FLOW_SDC=$(FLOW_INPUTS)/constraints/flow.sdc \
 	  $(RUN_OPENROAD) flow/eco.tcl > $(FLOW_BUILD)/bad_eco/eco.log 2>&1; then \

@@ -1,13 +1,15 @@
-# ECO on the routed and extracted database: setup by threshold swaps
+# ECO on the routed and extracted database: threshold swaps for setup and hold
 #
 # Reads the final stage's database with the parasitics that the final stage
-# extracted, at SS and FF together, and repairs setup by swapping cells on
-# the failing paths to their twins of another threshold voltage. In ASAP7
-# the LVT and SLVT twins share footprint and pins, so no cell moves and no
-# wire needs to change. The script stops with an error if a cell moved or a
-# net gained or lost a pin. Repairs that need new cells (hold buffers, slew
-# buffers) are not made here; the timing and the electrical limits after the
-# swaps are reported, and sign-off judges the result.
+# extracted, at SS and FF together. Hold misses at SRAM inputs are met by
+# swapping the SRAM's own clock buffer to SLVT, so that its clock comes
+# earlier; setup misses are repaired by swapping cells on the failing paths
+# to their twins of another threshold voltage. In ASAP7 the LVT and SLVT
+# twins share footprint and pins, so no cell moves and no wire needs to
+# change. The script stops with an error if a cell moved or a net gained or
+# lost a pin. Repairs that need new cells (hold buffers, slew buffers) are
+# not made here; the timing and the electrical limits after the swaps are
+# reported, and sign-off judges the result.
 #
 # The resizer needs the global router in this session, and the router drops
 # the wires of every net on a cell that changes master (in the first trial,
@@ -18,12 +20,14 @@
 #   ECO_IN_DB          the flow's 6_final.odb
 #   ECO_IN_SPEF        its 6_final.spef (one extraction, read at both corners)
 #   ECO_SWAPS          the list of swaps to write (Tcl: instance, master, ...)
-#   ECO_SETUP_MARGIN   setup repair margin in ps
+#   ECO_SETUP_MARGIN   setup slack to reach with the extraction, in ps
+#   ECO_HOLD_MARGIN    hold slack at FF under which an SRAM's clock buffer
+#                      is swapped, in ps
 #   ECO_SEQUENCE       the resizer's moves, vt_swap unless set; make eco-test
 #                      sets sizeup,vt_swap to see the check below fail
 #   FLOW_HOME, FLOW_INPUTS, TDMR_FLOW_SDC
 
-foreach name {ECO_IN_DB ECO_IN_SPEF ECO_SWAPS ECO_SETUP_MARGIN FLOW_HOME FLOW_INPUTS TDMR_FLOW_SDC} {
+foreach name {ECO_IN_DB ECO_IN_SPEF ECO_SWAPS ECO_SETUP_MARGIN ECO_HOLD_MARGIN FLOW_HOME FLOW_INPUTS TDMR_FLOW_SDC} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     utl::error FLW 1001 "$name is not set."
   }
@@ -126,11 +130,77 @@ foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
+# Hold at the SRAMs: an earlier clock at the macro
+# The misses of hold left after routing are at SRAM write-data inputs: each
+# SRAM's clock pin hangs on the register tree through a buffer of its own,
+# and its view asks 50 ps of hold, so the launching flops' data reaches it
+# with little room. A buffer on a path that already holds seven hold buffers
+# would need new cells and a routing ECO. The SRAM's own clock buffer, swapped
+# from LVT to SLVT, brings that SRAM's clock a few ps earlier instead: every
+# input of the SRAM gains that much hold slack and loses as much setup slack
+# (it has hundreds of ps), and its read data leaves earlier, which the paths
+# from it (hold slack above 250 ps) can take. Only a buffer that drives the
+# clock pin of one macro and nothing else is swapped.
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set slvt_twin {}
+foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max $hold_margin] {
+  set pin [get_property $path endpoint]
+  set cell [get_cells -quiet -of_objects $pin]
+  if {$cell eq "" || ![get_property [get_lib_cells -of_objects $cell] is_memory]} {
+    continue
+  }
+  foreach clock_pin [get_pins -of_objects $cell -filter "is_clock"] {
+    set net [get_nets -of_objects $clock_pin]
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    set loads [get_pins -of_objects $net -filter "direction==input"]
+    if {[llength $driver] != 1 || [llength $loads] != 1} {
+      continue
+    }
+    set buffer [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    set master [[$buffer getMaster] getName]
+    if {[regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} twin]} {
+      dict set slvt_twin [$buffer getName] $twin
+    }
+  }
+}
+dict for {name twin} $slvt_twin {
+  set buffer [$block findInst $name]
+  utl::info FLW 1018 "Hold: macro clock buffer $name from [[$buffer getMaster] getName] to $twin."
+  $buffer swapMaster [[ord::get_db] findMaster $twin]
+}
+read_spef -corner slow $::env(ECO_IN_SPEF)
+read_spef -corner fast $::env(ECO_IN_SPEF)
+utl::info FLW 1019 [format "Hold: %d macro clock buffers swapped; worst hold slack %.1f ps with the extraction." \
+  [dict size $slvt_twin] [sta::worst_slack -min]]
+
 # Only threshold swaps: the Liberty files carry no footprints, so the
 # resizer's footprint match would also allow wider drive strengths.
 set sequence [expr {[info exists ::env(ECO_SEQUENCE)] && $::env(ECO_SEQUENCE) ne "" ? $::env(ECO_SEQUENCE) : "vt_swap"}]
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence $sequence -skip_last_gasp \
-  -verbose
+# The resizer estimates the nets of each cell that it swaps from the global
+# routes, which put a path 8 ps faster than the extraction: the first ECO
+# ended at +5.1 ps here and at -3.1 ps in sign-off, with the same
+# extraction of the same wires. So each round of repair is followed by the
+# extraction again, and the next round's margin grows by what is missing.
+set target $::env(ECO_SETUP_MARGIN)
+set repair_margin $target
+for {set round 1} {$round <= 4} {incr round} {
+  repair_timing -setup -setup_margin $repair_margin -sequence $sequence -skip_last_gasp \
+    -verbose
+  read_spef -corner slow $::env(ECO_IN_SPEF)
+  read_spef -corner fast $::env(ECO_IN_SPEF)
+  set worst [sta::worst_slack -max]
+  utl::info FLW 1009 [format "Setup round %d, margin %.1f ps: worst slack %.1f ps with the extraction." \
+    $round $repair_margin $worst]
+  if {$worst >= $target} {
+    break
+  }
+  set repair_margin [expr {$repair_margin + $target - $worst}]
+}
+if {$worst < $target} {
+  utl::warn FLW 1010 [format "Setup slack %.1f ps after %d rounds, under the %.1f ps asked for." \
+    $worst [expr {$round - 1}] $target]
+}
 
 lassign [eco_placement] places_after pins_after
 if {$places_after ne $places_before} {
