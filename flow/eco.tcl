@@ -169,6 +169,10 @@ dict for {name twin} $slvt_twin {
   utl::info FLW 1018 "Hold: macro clock buffer $name from [[$buffer getMaster] getName] to $twin."
   $buffer swapMaster [[ord::get_db] findMaster $twin]
 }
+# A swap made outside the resizer leaves the estimator's state behind the
+# netlist (the next repair stopped with EST-0104), so the global-route
+# estimate is made again before the extraction replaces it.
+estimate_parasitics -global_routing
 read_spef -corner slow $::env(ECO_IN_SPEF)
 read_spef -corner fast $::env(ECO_IN_SPEF)
 utl::info FLW 1019 [format "Hold: %d macro clock buffers swapped; worst hold slack %.1f ps with the extraction." \
