@@ -130,6 +130,34 @@ foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
+# Only threshold swaps: the Liberty files carry no footprints, so the
+# resizer's footprint match would also allow wider drive strengths.
+set sequence [expr {[info exists ::env(ECO_SEQUENCE)] && $::env(ECO_SEQUENCE) ne "" ? $::env(ECO_SEQUENCE) : "vt_swap"}]
+# The resizer estimates the nets of each cell that it swaps from the global
+# routes, which put a path 8 ps faster than the extraction: the first ECO
+# ended at +5.1 ps here and at -3.1 ps in sign-off, with the same
+# extraction of the same wires. So each round of repair is followed by the
+# extraction again, and the next round's margin grows by what is missing.
+set target $::env(ECO_SETUP_MARGIN)
+set repair_margin $target
+for {set round 1} {$round <= 4} {incr round} {
+  repair_timing -setup -setup_margin $repair_margin -sequence $sequence -skip_last_gasp \
+    -verbose
+  read_spef -corner slow $::env(ECO_IN_SPEF)
+  read_spef -corner fast $::env(ECO_IN_SPEF)
+  set worst [sta::worst_slack -max]
+  utl::info FLW 1009 [format "Setup round %d, margin %.1f ps: worst slack %.1f ps with the extraction." \
+    $round $repair_margin $worst]
+  if {$worst >= $target} {
+    break
+  }
+  set repair_margin [expr {$repair_margin + $target - $worst}]
+}
+if {$worst < $target} {
+  utl::warn FLW 1010 [format "Setup slack %.1f ps after %d rounds, under the %.1f ps asked for." \
+    $worst [expr {$round - 1}] $target]
+}
+
 # Hold at the SRAMs: an earlier clock at the macro
 # The misses of hold left after routing are at SRAM write-data inputs: each
 # SRAM's clock pin hangs on the register tree through a buffer of its own,
@@ -170,41 +198,13 @@ dict for {name twin} $slvt_twin {
   $buffer swapMaster [[ord::get_db] findMaster $twin]
 }
 # A swap made outside the resizer leaves the estimator's state behind the
-# netlist (the next repair stopped with EST-0104), so the global-route
-# estimate is made again before the extraction replaces it.
-estimate_parasitics -global_routing
+# netlist, and a repair after it stopped with EST-0104 (inconsistent
+# parasitics state), so these swaps come after the setup repair, and the
+# extraction is read again for the report.
 read_spef -corner slow $::env(ECO_IN_SPEF)
 read_spef -corner fast $::env(ECO_IN_SPEF)
-utl::info FLW 1019 [format "Hold: %d macro clock buffers swapped; worst hold slack %.1f ps with the extraction." \
-  [dict size $slvt_twin] [sta::worst_slack -min]]
-
-# Only threshold swaps: the Liberty files carry no footprints, so the
-# resizer's footprint match would also allow wider drive strengths.
-set sequence [expr {[info exists ::env(ECO_SEQUENCE)] && $::env(ECO_SEQUENCE) ne "" ? $::env(ECO_SEQUENCE) : "vt_swap"}]
-# The resizer estimates the nets of each cell that it swaps from the global
-# routes, which put a path 8 ps faster than the extraction: the first ECO
-# ended at +5.1 ps here and at -3.1 ps in sign-off, with the same
-# extraction of the same wires. So each round of repair is followed by the
-# extraction again, and the next round's margin grows by what is missing.
-set target $::env(ECO_SETUP_MARGIN)
-set repair_margin $target
-for {set round 1} {$round <= 4} {incr round} {
-  repair_timing -setup -setup_margin $repair_margin -sequence $sequence -skip_last_gasp \
-    -verbose
-  read_spef -corner slow $::env(ECO_IN_SPEF)
-  read_spef -corner fast $::env(ECO_IN_SPEF)
-  set worst [sta::worst_slack -max]
-  utl::info FLW 1009 [format "Setup round %d, margin %.1f ps: worst slack %.1f ps with the extraction." \
-    $round $repair_margin $worst]
-  if {$worst >= $target} {
-    break
-  }
-  set repair_margin [expr {$repair_margin + $target - $worst}]
-}
-if {$worst < $target} {
-  utl::warn FLW 1010 [format "Setup slack %.1f ps after %d rounds, under the %.1f ps asked for." \
-    $worst [expr {$round - 1}] $target]
-}
+utl::info FLW 1019 [format "Hold: %d macro clock buffers swapped; worst hold %.1f ps, setup %.1f ps with the extraction." \
+  [dict size $slvt_twin] [sta::worst_slack -min] [sta::worst_slack -max]]
 
 lassign [eco_placement] places_after pins_after
 if {$places_after ne $places_before} {
