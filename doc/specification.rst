@@ -778,16 +778,23 @@ pin check                           one pin for each port, the pin count of each
 clock tree report                   insertion delay and skew at the port registers at SS and
                                     FF, reported only, because sign-off's clock check judges
                                     them
-setup ECO check                     the ECO on the routed database moves, adds and resizes no
+ECO check                           the ECO on the routed database moves, adds and resizes no
                                     cell and changes no net's pins
 ==================================  ============================================================
 
-Setup misses left after routing are repaired by an ECO on the routed
-database (``flow/eco.tcl``, ``make eco``): timed with the extracted wires at
-SS and FF, cells on the failing paths swap to their twin of the other
-threshold voltage, which has the same footprint and pins, so the routing
-stays as it is. The flow's final report then extracts the result again and
-streams its GDS, and sign-off reads that.
+Timing misses left after routing are repaired by an ECO on the routed
+database (``flow/eco.tcl``, ``make eco``), timed with the final stage's
+extracted wires at SS and FF. Cells on the failing setup paths swap to
+their twin of the other threshold voltage, which has the same footprint and
+pins, so the routing stays as it is; after each round of swaps the
+extraction is read again, and the next round's margin grows by what is
+missing. Then each SRAM with an input under 5 ps of hold slack at FF gets
+its own clock buffer (the one that drives only its clock pin) swapped from
+LVT to SLVT, which brings its clock a few ps earlier: its inputs gain that
+much hold slack and lose as much of their hundreds of ps of setup slack.
+The swaps are made on a fresh copy of the routed database
+(``flow/eco_apply.tcl``). The flow's final report then extracts the result
+again and streams its GDS, and sign-off reads that.
 
 The block is one flat macro, so its sign-off timing is already the flat
 timing, and no separate flat run is needed. Results are recorded in

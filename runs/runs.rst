@@ -27,6 +27,7 @@ layout 2, routed                sign-off            -22.7       -785      -11.8 
 layout 3, global route         detailed route      +25.4       0         +15.0      0         --     --
 layout 3, routed               sign-off            -9.8        -18.2     -3.0       0         1      --
 layout 3, setup ECO            sign-off            -3.1        -3.1      -3.0       0         1      --
+layout 3, second ECO           sign-off            +6.3        0         +1.1       0         1      --
 =============================  ==================  ==========  ========  =========  ========  =====  ==========
 
 Placement 1 ran on the RTL before the target terms were pipelined, and
@@ -74,6 +75,9 @@ less M2 and M3, short gated clock nets lose the wide-wire rule, and the
 margins for setup and slew are larger. Its "routed" row is sign-off's
 (``signoff.rst``): hold is at FF in ``func`` and ``shift``, and DRC is the
 router's own count. The "setup ECO" row is the same layout after the
-threshold swaps of ``make eco`` (``third_layout.rst``), signed off again.
+threshold swaps of ``make eco`` (``third_layout.rst``), signed off again,
+and the "second ECO" row the same layout after the ECO that reads the
+extraction again after each round of setup swaps and swaps the SRAMs' own
+clock buffers to SLVT for hold.
 ``layout.png`` is now this routed database.
 

@@ -1,9 +1,10 @@
 Sign-off of the third layout
 ============================
 
-Two sign-off runs of the third layout are recorded here: the one of
-``make signoff`` from the clean checkout, before the setup ECO, and one
-after the ECO (last section), whose figures are in ``runs/signoff.csv``.
+Three sign-off runs of the third layout are recorded here: the one of
+``make signoff`` from the clean checkout, before the setup ECO, one after
+that ECO, and one after the second ECO (last section), whose figures are
+in ``runs/signoff.csv``.
 
 Before the ECO
 --------------
@@ -132,8 +133,52 @@ routing        the same M4 spacing marker
 drc            the same two M4.S.1 markers
 =============  =====================================================================
 
-The ECO timed that setup path at +5.1 ps with the flow's final-report
-extraction; sign-off's own extraction puts it 8 ps slower, so the ECO's 5 ps
-margin did not cover the difference. Sign-off writes its extraction per
-corner (``build/signoff/tdmr_detector/parasitics/``), and an ECO that reads
-those would time the paths as sign-off does; that is not done yet.
+The ECO timed that setup path at +5.1 ps. This run's record first put the
+difference down to sign-off's extraction; the second ECO's timing runs
+(``third_layout.rst``) showed that the flow's extraction of the ECO's
+database and sign-off's SPEF files both give -3.1 ps, and that the ECO's
+figure came from the resizer's own estimate of the swapped cells' nets.
+
+After the second ECO
+--------------------
+
+``make signoff NUM_CORES=14 SIGNOFF_CORES=8`` of commit "Swap the SRAM clock
+buffers after the setup repair, not before it" in the same clean clone: the
+flow's stages were up to date, so the ECO (setup rounds timed with the
+extraction, then the SRAM clock buffers, ``third_layout.rst``), its final
+report and GDS ran, then ``signoff run signoff/tdmr_detector.toml -j 8
+--record`` (signoff 1.6d, 35 minutes), the own checks and the views. Its
+figures are in ``runs/signoff.csv``.
+
+Verdict::
+
+    SIGNOFF FAIL tdmr_detector (not signed off): 24 passed; failed: slack; open: routing, drc;
+    not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+``slack`` passed all 36 of its own items, setup and hold in ``func`` and
+``shift`` at SS and FF; it failed only on ``nothing fails under the pending
+row tdmr_detector:slack: remove the row``, and the row is gone. ``lock``
+found no locked limits beside the clean clone; ``signoff lock`` in the
+working tree passes.
+
+=============  =====================================================================
+check          result
+=============  =====================================================================
+slack          setup +6.3 ps (func, SS), hold +1.1 ps (FF, func and shift), from
+               -3.1 and -3.0 ps after the first ECO
+routing        the same M4 spacing marker, ``net10281`` and VSS at (63.48, 31.34) um
+drc            the same two M4.S.1 markers; 110,298 markers in 18 rules that stock
+               blocks break too are not judged
+=============  =====================================================================
+
+Every other check passed, LVS, parasitics, clocks and electrical among
+them. The power estimate is 81.5 mW (81.4 mW before). The routing check
+notes that nets with a non-default rule were held to the LEF's spacing.
+
+The own checks on the same database: the scan shift simulation of the
+final netlist passed in all eight chains; the SLVT share is 15.69% (13,996
+of 89,220 logic cells); the pin check passed; the port-register report
+reads the stream port registers from 460.2 to 476.7 ps at SS, as before;
+the loop-path report passed with the same slacks (+207.2, +71.6 and
++170.7 ps); the SLVT, pin, port-clock and loop-path checks each rejected
+their bad copy of this database.

@@ -136,3 +136,74 @@ the routed database and stops if a net lost its wire. With it the same 16
 swaps kept all 89,939 routed nets, and the final report's extraction of the
 result matched the routed database's (840,624 wires). ``make eco`` took
 11 minutes on 8 threads. Its sign-off is in ``signoff.rst``.
+
+Second ECO: setup timed with the extraction, hold at the SRAM clocks
+--------------------------------------------------------------------
+
+The first ECO timed its last setup path at +5.1 ps, and sign-off read -3.1
+ps. The flow's own extraction of the ECO's database, read into OpenSTA
+with the flow's SDC, also gave -3.12 ps setup and -3.02 ps hold, and so
+did sign-off's per-corner SPEF files on the same database: the extractions
+agree. The difference came from the resizer, which re-estimates the nets
+of each cell that it swaps from the global routes and so put the path
+8 ps faster than its extracted wires. ``flow/eco.tcl`` now reads the
+extraction again after each round of swaps and repeats with the missing
+margin added.
+
+The hold misses were at the write data of branch-metric SRAM bank 1. Its
+clock comes from the register tree through a BUFx12 of its own, whose
+delay at FF was 64.6 ps into 25 fF; with that buffer swapped to SLVT in a
+scratch timing run, the SRAM's clock came 4.7 ps earlier, ``wd_in[58]``
+went from -3.0 to +1.6 ps, and the worst hold of the block to +0.04 ps at
+bank 0. Its read paths kept over 260 ps of hold slack. The ECO now swaps
+the own clock buffer of every SRAM with an input under 5 ps of hold slack
+at FF (``ECO_HOLD_MARGIN``), after the setup rounds: the first form made
+the swaps before the setup repair, and the repair then stopped with
+EST-0104 (inconsistent parasitics state), twice, the second time after a
+fresh global-route estimate.
+
+``make signoff NUM_CORES=14 SIGNOFF_CORES=8`` of commit "Swap the SRAM
+clock buffers after the setup repair, not before it" in the clean clone
+(the flow's stages were up to date, so the ECO, its final report and GDS,
+the sign-off run, the own checks and the views ran). The ECO's log:
+
+=========================================  =============================
+step                                       worst slack, extraction
+=========================================  =============================
+before the ECO                             setup -9.8 ps, hold -3.0 ps
+setup round 1, margin 5.0 ps               setup -3.1 ps
+setup round 2, margin 13.1 ps              setup +6.3 ps
+4 SRAM clock buffers LVT to SLVT           hold +1.1 ps, setup +6.3 ps
+=========================================  =============================
+
+42 swaps in all (38 for setup, 4 clock buffers), 13,996 of 89,003 logic
+cells SLVT (15.73%), no cell moved and no net changed. The worst hold left
+is a scan input, ``u_fwd/metrics_q[54]/SI``, at +1.1 ps. Its sign-off is in
+``signoff.rst``.
+
+Routing ECO, scratch runs
+-------------------------
+
+The M4 spacing violation needs the detailed router again. A script that
+adds delay buffers at the endpoints under a hold margin and reroutes their
+nets and the nets of the flow router's report was tried on the first
+ECO's database, in scratch runs that are not part of the flow. With a
+margin of 5 ps it placed 18 BUFx2 at 16 endpoints (the detailed placer
+moved them 3.1 um at most, with every other cell locked) and removed the
+wires of 35 nets, ``net10281`` among them. Then:
+
+- the detailed router stopped 9 minutes in with DRT-1231 (no access point)
+  on ``u_warmup/gamma[271]/SE``, a scan-enable pin on a net that the ECO
+  had not touched; with that net's wire removed too it ran on;
+- its first pass counted 796 violations, its second 748 at half way, where
+  the run was stopped; a run of one pass with the report showed 439, M1
+  and M2 spacing between the clock tree's root nets (``clknet_0_*``, which
+  carry a double-spacing rule) and the supply rails, mostly at x 40 to
+  70 um, y 30 to 50 um, where the table's clock gates stand; the flow's
+  own router had left none there;
+- with the non-default rule taken off the 124 nets that had it, the first
+  pass counted 172 and the second none, in 41 minutes on 10 threads with a
+  peak of 32 GB.
+
+That database has not been extracted or signed off, and the script is not
+part of the flow yet.

@@ -11,11 +11,13 @@ The design is **not signed off**. The RTL is frozen. The third layout ran
 from a clean checkout of commit `abd7f26` through scan, the clock tree,
 global and detailed routing to the GDS, and `make signoff` ran the whole
 sign-off on it to a verdict (SIGNOFF FAIL, 21 checks passing). With the
-setup ECO of commit `eee4fd8` on the same layout, sign-off reads
-**SIGNOFF OPEN**: 24 checks pass, and three stay open on small misses
-([runs/signoff.rst](runs/signoff.rst)): setup by 3.1 ps on one endpoint,
-hold by 3.0 ps on two SRAM write-data inputs, and one M4 spacing violation
-that the detailed router left (also the DRC check's two markers).
+ECO of commit `51cabc2` on the same layout (threshold swaps only), setup
+and hold are met at sign-off (+6.3 ps at SS, +1.1 ps at FF), and every
+check passes but two that stay open on one spot
+([runs/signoff.rst](runs/signoff.rst)): one M4 spacing violation that the
+detailed router left, which is also the DRC check's two markers. That
+run's verdict reads SIGNOFF FAIL only because the clean checkout still
+listed slack as pending; the row is now removed.
 
 ![Routed layout of the third layout, clock nets drawn](runs/layout.png)
 
@@ -23,8 +25,8 @@ that the detailed router left (also the DRC check's two markers).
 
 Figures come from commit `abd7f26` ("Buffer each scan input at its port,
 repair slew with a margin, raise the setup margin"): the third layout and
-its sign-off run from a clean checkout, and from commit `eee4fd8` for the
-rows that the setup ECO changes (setup, SLVT share), recorded in
+its sign-off run from a clean checkout, and from commit `51cabc2` for the
+rows that the ECO changes (setup, hold, SLVT share), recorded in
 [runs/third_layout.rst](runs/third_layout.rst) and
 [runs/signoff.rst](runs/signoff.rst), except where a row names another run.
 Timing, power and drop rest on the SRAMs' typical-only timing views, so they
@@ -41,10 +43,10 @@ are estimates.
 | utilization of the L at the floorplan | 54% | 53.97% | `make floorplan` |
 | scan | 8 chains, balanced | 8 chains of 933 or 934 flops; 7,466 flops flushed in simulation of the final netlist | `make check-scan-final` |
 | skew among the stream port registers | 30 ps | 16.5 ps at SS, 22.7 ps at FF on the routed design; sign-off's port skew over all port registers passes | `make check-layout`, sign-off `clocks` |
-| setup at SS, func | 0 ps | -3.1 ps (1 endpoint) after the setup ECO; -9.8 ps (4 endpoints) before it; +25.4 ps at global route | [runs/signoff.rst](runs/signoff.rst) |
-| hold, every corner and mode | 0 ps | -3.0 ps at FF in func and shift (2 endpoints, SRAM write data); shift was -407 ps in the second layout | [runs/signoff.rst](runs/signoff.rst) |
+| setup at SS, func | 0 ps | +6.3 ps after the ECO; -9.8 ps (4 endpoints) before it; +25.4 ps at global route | [runs/signoff.rst](runs/signoff.rst) |
+| hold, every corner and mode | 0 ps | +1.1 ps at FF in func and shift after the ECO; -3.0 ps (2 SRAM write-data inputs) before it; shift was -407 ps in the second layout | [runs/signoff.rst](runs/signoff.rst) |
 | clock insertion delay at SS | about 300 ps | 460 to 477 ps at the stream port registers; 533 ps median in the first layout | `make check-layout`, [runs/clock_tree.rst](runs/clock_tree.rst) |
-| SLVT share of cells | at most 35% | 15.66% of the final netlist's logic cells after the ECO (15.64% before) | `make check-layout` |
+| SLVT share of cells | at most 35% | 15.69% of the final netlist's logic cells after the ECO (15.64% before) | `make check-layout` |
 | global route overflow | 0 | 0 | [runs/third_layout.rst](runs/third_layout.rst) |
 | hold buffers | no target | 1,694 after the tree, 186 more at global route | [runs/third_layout.rst](runs/third_layout.rst) |
 | state-metric loops at SS (forward, warm-up, backward) | 0 ps, no exception | +207.2, +71.6, +170.7 ps on the routed design with extracted parasitics | `make loop-paths` |
@@ -68,28 +70,29 @@ to a verdict, with its figures in [runs/signoff.csv](runs/signoff.csv), the
 loop-path report on the routed design, the own checks of the final database
 (SLVT share, pins, port-register clocks) with their bad inputs, and the
 hand-off views (`make views`: LEF, Liberty at SS and FF, netlist, SPEF, GDS,
-SDC) with the LEF check. In that run every sign-off check passed its own
-items except routing, DRC and slack: function, equivalence, RTL match,
-gate-level simulation, structure, crossings, placement, macros, grid,
-antenna (the kit has none), power, static drop, LVS, clocks, electrical,
-corners, parasitics and constraints.
+SDC) with the LEF check. After the ECO every sign-off check passes its own
+items except routing and DRC: function, equivalence, RTL match, gate-level
+simulation, structure, crossings, placement, macros, grid, antenna (the kit
+has none), power, static drop, LVS, clocks, electrical, corners,
+parasitics, constraints and slack.
 
 Open, each with its figure and cause in [signoff/pending](signoff/pending):
 
-- setup in `func` at SS, -3.1 ps on one endpoint after the setup ECO
-  (`make eco`, threshold swaps on the routed database), which timed it at
-  +5.1 ps with the flow's extraction: the ECO's 5 ps margin is short of
-  sign-off's extraction, which the ECO does not read yet;
-- hold at FF, -3.0 ps on the write data of branch-metric SRAM bank 1, in
-  `func` and `shift`: the path holds seven LVT hold buffers already, so the
-  fix needs new cells and a routing ECO, which the ECO stage does not do yet;
 - one M4 spacing violation left by the detailed router, which is also the
-  DRC check's two markers;
+  DRC check's two markers: the ECO stage swaps cells only and reroutes no
+  wire. A routing ECO (delay buffers where hold is under a margin, and the
+  detailed router again on their nets and on the router's violation) ended
+  without a violation in a scratch run once the clock nets' double-spacing
+  rule was lifted for it; it is not part of the flow yet
+  ([runs/third_layout.rst](runs/third_layout.rst));
 - the lock comparison did not run in the clean checkout, which has no locked
   limits beside it; the working tree's runs compare them.
 
 Known weaknesses, not failures of any check:
 
+- hold at FF is met by 1.1 ps at a scan input and a few ps at the SRAM
+  write-data inputs, less than the few ps by which a flat top can read a
+  block's hold worse than the block alone;
 - the clock insertion delay is 460 to 477 ps at SS at the stream port
   registers, against about 300 ps in the specification's clock-tree table;
 - the DRC deck ran on 92 of the die's 459 windows, as sign-off draws them;
@@ -111,8 +114,8 @@ Yosys, Verilator, Icarus Verilog and Python 3 with docutils.
 |---|---|
 | `make ci` | the test command: model tests, bench with mutants and coverage, the four-state reset check, the LEF check's bad input, the flow through global placement with the own floorplan check, the scan shift simulation and their bad inputs, and the early sign-off run (20 to 31 minutes on 4 or 5 threads on a clean clone, beside a flow run; it ends with a line `N passed, N failed`) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route` | the flow's stages, each saving its database |
-| `make layout` | the flow to GDS, the setup ECO (`make eco`), and the files that sign-off reads in `build/tdmr_detector/` |
-| `make eco` | the setup ECO on the routed database (`flow/eco.tcl`): threshold swaps, then the flow's final report and GDS of the result, in the flow variant `eco` |
+| `make layout` | the flow to GDS, the ECO (`make eco`), and the files that sign-off reads in `build/tdmr_detector/` |
+| `make eco` | the ECO on the routed database (`flow/eco.tcl`, `flow/eco_apply.tcl`): threshold swaps for setup, and of the SRAMs' own clock buffers for hold, then the flow's final report and GDS of the result, in the flow variant `eco` |
 | `make signoff` | `make layout`, then `signoff run` with `--record`, the own checks of the final database and netlist, the loop-path report, the ECO check's bad input, the four-state check and the hand-off views (about 4 hours on 14 threads from a clean checkout) |
 | `make views` | the hand-off views in `build/views/`: GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC |
 | `make four-state` | the four-state reset check in Icarus |
