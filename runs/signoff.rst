@@ -182,3 +182,9 @@ reads the stream port registers from 460.2 to 476.7 ps at SS, as before;
 the loop-path report passed with the same slacks (+207.2, +71.6 and
 +170.7 ps); the SLVT, pin, port-clock and loop-path checks each rejected
 their bad copy of this database.
+The ECO check stopped its resizing copy (FLW-1004), the four-state reset
+check passed, and ``make views`` wrote the LEF, Liberty at SS and FF,
+netlist, SPEF, GDS and SDC of the ECO's database, with the LEF check
+passing. ``make signoff`` ended with "8 passed, 1 failed", the failed step
+being the sign-off run, on the pending row named above. The run took 1 h
+24 min, from 13:05 to 14:29, from the ECO to the last view.
