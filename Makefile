@@ -77,23 +77,40 @@ cts: place
 route: cts
 	$(ORFS) route
 
-# ECO on the routed database (flow/eco.tcl), as the flow variant eco:
-# threshold swaps, timed with the final stage's extracted parasitics, of the
-# clock buffers of SRAMs with inputs under the hold margin and of cells on
-# the failing setup paths; then the flow's final report (a new extraction)
-# and GDS of the result. Sign-off, the own checks and the views read the
-# ECO's results.
+# ECO on the routed database, as the flow variant eco, in three steps:
+#   flow/eco.tcl        threshold swaps, timed with the final stage's
+#                       extraction: the clock buffers of SRAMs with inputs
+#                       under the hold margin, and cells on the failing setup
+#                       paths (a list of swaps);
+#   flow/eco_apply.tcl  the swaps, made on a fresh copy of the database;
+#   flow/eco_route.tcl  delay buffers at the endpoints under the buffer
+#                       margin, and the detailed route again of their nets
+#                       and of the nets that the flow's router left in
+#                       violation.
+# Then the flow's final report (a new extraction) and the GDS of the result.
+# Sign-off, the own checks and the views read the ECO's results.
 ECO_RESULTS := $(FLOW_BUILD)/orfs/results/asap7/tdmr_detector/eco
 ECO_LOGS    := $(FLOW_BUILD)/orfs/logs/asap7/tdmr_detector/eco
+ECO_REPORTS := $(FLOW_BUILD)/orfs/reports/asap7/tdmr_detector/eco
+FLOW_DRC_REPORT := $(FLOW_BUILD)/orfs/reports/asap7/tdmr_detector/base/5_route_drc.rpt
 ECO_SETUP_MARGIN := 5
 # A block's hold inside a flat top reads a few ps worse than alone.
 ECO_HOLD_MARGIN  := 5
+# The clock-buffer swaps left every hold slack at FF above 1 ps on the third
+# layout, and each buffer's new nets are work for the detailed router, so
+# delay buffers go in only where hold still fails.
+ECO_BUFFER_MARGIN := 0
+ECO_HOLD_BUFFER   := BUFx2_ASAP7_75t_L
+ECO_BUFFER_DELAY  := 6
+ECO_ROUTE_ROUNDS  := 3
+ECO_ROUTE_ENV = ECO_IN_SPEF=$(FLOW_RESULTS)/6_final.spef ECO_DRC_REPORT=$(FLOW_DRC_REPORT) \
+  ECO_HOLD_BUFFER=$(ECO_HOLD_BUFFER) ECO_BUFFER_DELAY=$(ECO_BUFFER_DELAY) \
+  ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) ECO_THREADS=$(NUM_CORES) \
+  FLOW_INPUTS=$(FLOW_INPUTS) TDMR_FLOW_SDC=$(FLOW_INPUTS)/constraints/flow.sdc
 .PHONY: eco
-$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef \
+$(ECO_RESULTS)/6_0_swapped.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef \
   flow/eco.tcl flow/eco_apply.tcl flow/layer_rc.tcl constraints/flow.sdc
 	@mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
-	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
-	cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	ECO_IN_DB=$(FLOW_RESULTS)/6_final.odb ECO_IN_SPEF=$(FLOW_RESULTS)/6_final.spef \
 	  ECO_SWAPS=$(ECO_RESULTS)/eco_swaps.tcl \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) FLOW_INPUTS=$(FLOW_INPUTS) \
@@ -101,6 +118,14 @@ $(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final
 	  $(RUN_OPENROAD) flow/eco.tcl 2>&1 | tee $(ECO_LOGS)/6_0_eco.log
 	ECO_IN_DB=$(FLOW_RESULTS)/6_final.odb ECO_SWAPS=$(ECO_RESULTS)/eco_swaps.tcl ECO_OUT_DB=$@.tmp \
 	  $(RUN_OPENROAD) flow/eco_apply.tcl 2>&1 | tee $(ECO_LOGS)/6_0_eco_apply.log
+	mv $@.tmp $@
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_0_swapped.odb $(FLOW_DRC_REPORT) flow/eco_route.tcl
+	@mkdir -p $(ECO_REPORTS)
+	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	ECO_IN_DB=$< ECO_BUFFER_MARGIN=$(ECO_BUFFER_MARGIN) ECO_ROUTE_DRC=$(ECO_REPORTS)/6_0_route_drc.rpt \
+	  ECO_OUT_DB=$@.tmp $(ECO_ROUTE_ENV) \
+	  $(RUN_OPENROAD) flow/eco_route.tcl 2>&1 | tee $(ECO_LOGS)/6_0_eco_route.log
 	mv $@.tmp $@
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
@@ -120,6 +145,20 @@ eco-test:
 	@grep -q "FLW-1004" $(FLOW_BUILD)/bad_eco/eco.log || \
 	  { echo "the ECO failed the resizing repair for another reason"; tail -n 5 $(FLOW_BUILD)/bad_eco/eco.log; exit 1; }
 	@echo "the ECO's check stopped the resizing repair"
+
+# The hold ECO must stop where an endpoint's setup slack cannot pay for the
+# buffers that its hold asks for. A margin of 100 ps takes in the registers
+# of the critical setup paths, whose hold slack is 40 to 70 ps.
+.PHONY: eco-route-test
+eco-route-test:
+	@mkdir -p $(FLOW_BUILD)/bad_eco
+	@if ECO_IN_DB=$(ECO_RESULTS)/6_0_swapped.odb ECO_BUFFER_MARGIN=100 \
+	  ECO_ROUTE_DRC=$(FLOW_BUILD)/bad_eco/route_drc.rpt ECO_OUT_DB=$(FLOW_BUILD)/bad_eco/route.odb \
+	  $(ECO_ROUTE_ENV) $(RUN_OPENROAD) flow/eco_route.tcl > $(FLOW_BUILD)/bad_eco/route.log 2>&1; then \
+	  echo "the hold ECO passed buffers that setup cannot pay for"; exit 1; fi
+	@grep -q "FLW-1025" $(FLOW_BUILD)/bad_eco/route.log || \
+	  { echo "the hold ECO failed for another reason"; tail -n 5 $(FLOW_BUILD)/bad_eco/route.log; exit 1; }
+	@echo "the hold ECO stopped buffers that setup cannot pay for"
 
 # The files that sign-off reads: the synthesised netlist, the routed database
 # after the ECO and its GDS.
@@ -297,7 +336,7 @@ loop-paths-test:
 	@echo "the loop report rejected the false path"
 
 SIGNOFF_STEPS := signoff-run check-scan-final check-layout check-layout-test loop-paths \
-  loop-paths-test eco-test four-state views
+  loop-paths-test eco-test eco-route-test four-state views
 signoff: layout
 	@mkdir -p $(FLOW_REPORTS)
 	@passed=0; failed=0; \
