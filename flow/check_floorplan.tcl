@@ -228,6 +228,6 @@ if {$failures ne {}} {
   foreach failure $failures {
     puts "FAIL $failure"
   }
-  utl::error FLW 961 "[llength $failures] floorplan checks failed."
+  utl::error FLW 1102 "[llength $failures] floorplan checks failed."
 }
 puts "PASS floorplan checks on $stage"

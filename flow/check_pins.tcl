@@ -130,6 +130,6 @@ if {$failures ne {}} {
   foreach failure $failures {
     puts "FAIL $failure"
   }
-  utl::error FLW 991 "[llength $failures] pin checks failed."
+  utl::error FLW 1112 "[llength $failures] pin checks failed."
 }
 puts "PASS pin counts and order on $stage"

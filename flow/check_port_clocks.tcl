@@ -172,6 +172,6 @@ if {$failures ne {}} {
   if {[llength $failures] > 50} {
     puts "FAIL $stage $corner: [expr {[llength $failures] - 50}] more failures not printed"
   }
-  utl::error FLW 981 "[llength $failures] port register measurements failed."
+  utl::error FLW 1109 "[llength $failures] port register measurements failed."
 }
 puts "PASS $stage $corner: insertion delay measured at every port register"

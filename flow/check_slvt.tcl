@@ -81,5 +81,5 @@ if {$failures ne {}} {
   foreach failure $failures {
     puts "FAIL $failure"
   }
-  utl::error FLW 971 "[llength $failures] SLVT checks failed."
+  utl::error FLW 1103 "[llength $failures] SLVT checks failed."
 }

@@ -34,7 +34,7 @@ utl::teeStringBegin
 global_route -congestion_report_file $reports/congestion.rpt -allow_congestion -verbose
 set route_log [utl::teeStringEnd]
 if {![regexp {\nTotal\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log -> overflow]} {
-  utl::error FLW 972 "The global router's congestion table was not found."
+  utl::error FLW 1105 "The global router's congestion table was not found."
 }
 puts "total overflow: $overflow"
 
@@ -56,7 +56,7 @@ if {[file exists $reports/congestion.rpt]} {
   set lines [split [read $report] "\n"]
   close $report
 } elseif {$overflow > 0} {
-  utl::error FLW 973 "Overflow $overflow, but no congestion report."
+  utl::error FLW 1106 "Overflow $overflow, but no congestion report."
 }
 foreach line $lines {
   if {![regexp {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\)\s*-\s*\(\s*([-\d.]+),\s*([-\d.]+)\s*\)} $line -> xl yl xh yh]} {
@@ -76,7 +76,7 @@ foreach line $lines {
 }
 puts "congested gcells: $congested, at the SRAM channels: $at_channels"
 if {$overflow > 0 && $congested == 0} {
-  utl::error FLW 974 "Overflow $overflow, but no congested gcell read from the report."
+  utl::error FLW 1107 "Overflow $overflow, but no congested gcell read from the report."
 }
 
 # Congestion picture
@@ -89,5 +89,5 @@ save_image -area $area -width 900 $reports/congestion_full.png
 exec convert $reports/congestion_full.png -colors 64 $reports/../congestion.png
 
 if {$at_channels > 0} {
-  utl::error FLW 971 "$at_channels congested gcells at the SRAM channels."
+  utl::error FLW 1104 "$at_channels congested gcells at the SRAM channels."
 }

@@ -20,7 +20,7 @@ foreach unit {u_fwd u_warmup u_bwd} {
   set registers [get_cells -quiet -filter "ref_name =~ SDF* || ref_name =~ DFF*" \
     [list $unit/state_q* $unit/metrics_q*]]
   if {[llength $registers] != 88} {
-    utl::error FLW 941 "[llength $registers] state-metric registers under $unit, not 8 x 11."
+    utl::error FLW 1101 "[llength $registers] state-metric registers under $unit, not 8 x 11."
   }
   group_path -name loop_$unit -from $registers -to $registers
 }

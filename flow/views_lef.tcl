@@ -60,6 +60,6 @@ close $lef
 file delete $raw_path
 
 if {$replaced == 0} {
-  utl::error FLW 981 "The abstract has no obstruction over the bounding box, so the L was not drawn."
+  utl::error FLW 1110 "The abstract has no obstruction over the bounding box, so the L was not drawn."
 }
 puts "LEF abstract $lef_path: the L drawn on $replaced layers"

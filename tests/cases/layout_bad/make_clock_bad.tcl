@@ -12,7 +12,7 @@ foreach inst [$block getInsts] {
   }
 }
 if {$register eq "NULL"} {
-  utl::error FLW 982 "No smp_valid register found."
+  utl::error FLW 1111 "No smp_valid register found."
 }
 set clock_pin [$register findITerm CLK]
 $clock_pin disconnect

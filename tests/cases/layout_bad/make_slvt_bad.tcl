@@ -36,7 +36,7 @@ foreach inst $logic {
   }
 }
 if {$slvt < $wanted} {
-  utl::error FLW 972 "Only $slvt of [llength $logic] cells could be made SLVT."
+  utl::error FLW 1108 "Only $slvt of [llength $logic] cells could be made SLVT."
 }
 puts "swapped $swapped cells to SLVT: $slvt of [llength $logic] logic cells"
 write_db $bad_dir/slvt.odb

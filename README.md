@@ -100,9 +100,7 @@ Known weaknesses, not failures of any check:
   compare points, not on a proof;
 - three control mutants survive the bench ([runs/mutants.rst](runs/mutants.rst));
 - every timing, power and drop figure rests on the SRAMs' typical-only
-  views, so they are estimates;
-- some flow scripts share message numbers (FLW 941, 961, 971 to 974, 981,
-  991), so a number alone does not name its script.
+  views, so they are estimates.
 
 ## Using it
 
