@@ -9,12 +9,12 @@
 #      ECO_BUFFER_DELAY each, placed beside the net's driver;
 #   2. the detailed placer places the new buffers, with every other cell
 #      locked where it stands;
-#   3. the wires of the nets whose pins changed are removed, and so are the
-#      wires of the nets that the flow's detailed router left in violation
-#      (its report, ECO_DRC_REPORT);
+#   3. the wires of the nets whose pins changed are removed; the nets that
+#      the flow's detailed router left in violation (its report,
+#      ECO_DRC_REPORT) keep theirs;
 #   4. the global router routes those nets within the existing routes and
-#      the detailed router routes them; where it leaves violations, the wires
-#      of the nets in its report are removed and it runs again, up to
+#      the detailed router routes them and repairs the violations that the
+#      flow's router left; where it leaves violations, it runs again, up to
 #      ECO_ROUTE_ROUNDS times in all;
 #   5. the filler cells go back.
 #
@@ -222,9 +222,16 @@ proc destroy_wires {block names} {
   return $count
 }
 
+# The nets in the flow's report keep their wires, and the detailed router
+# repairs them where they lie. Routed again from nothing, the one net of the
+# third layout's report (31 pins across the branch-metric unit) took guides
+# along a full M4 row and was left with 23 violations in each of two rounds.
 set drc_nets [report_nets $::env(ECO_DRC_REPORT)]
-set rerouted [destroy_wires $block [concat $changed_nets $drc_nets]]
-utl::info FLW 1032 "$rerouted nets to route again ([llength $drc_nets] named by the router's report)."
+foreach name $drc_nets {
+  find_report_net $block $name
+}
+set rerouted [destroy_wires $block $changed_nets]
+utl::info FLW 1032 "$rerouted nets to route again; [llength $drc_nets] nets of the router's report keep their wires."
 
 global_route -end_incremental
 
@@ -244,7 +251,7 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 1037 "[expr {[llength $ndr_nets] / 2}] nets route without their non-default rule in the ECO."
-write_db [file rootname $::env(ECO_OUT_DB)]_placed.odb
+write_db [regsub {\.odb(\.tmp)?$} $::env(ECO_OUT_DB) {}]_placed.odb
 
 # One detailed route, and the number of violations that it leaves.
 # The detailed router can stop with DRT-1231 on a pin that has no access
@@ -287,8 +294,8 @@ proc eco_detailed_route {block round} {
 
 # The router's stubborn-tile passes give up on violations that stay for a
 # pass (a trial on the third layout stopped at 34 after its third pass), so
-# the wires of the nets that it names are removed and it runs again with
-# their guides.
+# where violations are left it runs again from the wires as they are, with
+# its first passes' larger repair windows.
 set rounds $::env(ECO_ROUTE_ROUNDS)
 for {set round 1} {1} {incr round} {
   set violations [eco_detailed_route $block $round]
@@ -297,9 +304,6 @@ for {set round 1} {1} {incr round} {
     break
   }
   file copy -force $::env(ECO_ROUTE_DRC) [file rootname $::env(ECO_ROUTE_DRC)]_$round.rpt
-  set names [report_nets $::env(ECO_ROUTE_DRC)]
-  set count [destroy_wires $block $names]
-  utl::info FLW 1039 "Round $round: $count nets of the router's report to route again."
 }
 if {$violations > 0} {
   utl::warn FLW 1040 "$violations routing violations left after $round detailed routes; sign-off reports them."
