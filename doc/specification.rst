@@ -778,8 +778,10 @@ pin check                           one pin for each port, the pin count of each
 clock tree report                   insertion delay and skew at the port registers at SS and
                                     FF, reported only, because sign-off's clock check judges
                                     them
-ECO check                           the ECO on the routed database moves, adds and resizes no
-                                    cell and changes no net's pins
+ECO check                           the ECO's threshold swaps move, add and resize no cell and
+                                    change no net's pins; its buffer step stops where an
+                                    endpoint's setup slack cannot pay for the buffers that its
+                                    hold asks for
 ==================================  ============================================================
 
 Timing misses left after routing are repaired by an ECO on the routed
@@ -793,8 +795,19 @@ its own clock buffer (the one that drives only its clock pin) swapped from
 LVT to SLVT, which brings its clock a few ps earlier: its inputs gain that
 much hold slack and lose as much of their hundreds of ps of setup slack.
 The swaps are made on a fresh copy of the routed database
-(``flow/eco_apply.tcl``). The flow's final report then extracts the result
-again and streams its GDS, and sign-off reads that.
+(``flow/eco_apply.tcl``).
+
+A routing step follows (``flow/eco_route.tcl``). Endpoints still under a
+buffer margin of hold slack at FF (0 ps, so only a hold miss) get delay
+buffers beside their net's driver, placed with every other cell locked. The
+wires of the nets that changed are removed and the global router routes
+them within the existing routes. The detailed router then routes them and
+repairs the violations that the flow's router left, on the nets' wires as
+they lie, with the clock nets' non-default rule lifted for the step and
+restored after it. Where it still reports violations it runs again once.
+The fillers then go back.
+The flow's final report extracts the result again and streams its GDS, and
+sign-off reads that.
 
 The block is one flat macro, so its sign-off timing is already the flat
 timing, and no separate flat run is needed. Results are recorded in
