@@ -93,21 +93,32 @@ foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 1
     -endpoint_path_count 1 -slack_max $margin] {
   lappend endpoints [get_full_name [get_property $path endpoint]]
 }
+# Every endpoint is judged before the script stops: first those whose setup
+# slack cannot pay for their buffers, then ports, which get no buffer here.
 set plan {}
+set short {}
+set ports {}
 foreach name [lsort -unique $endpoints] {
   set pin [get_pins -quiet $name]
   if {$pin eq ""} {
-    utl::error FLW 1024 "Hold endpoint $name is not a cell pin."
+    lappend ports $name
+    continue
   }
   set hold [get_property $pin slack_min]
   set setup [get_property $pin slack_max]
   set count [expr {max(1, int(ceil(($margin - $hold) / $buffer_delay)))}]
   if {$setup < 2 * $count * $buffer_delay + $margin} {
-    utl::error FLW 1025 [format "%s: setup slack %.1f ps leaves no room for %d buffers." \
-      $name $setup $count]
+    lappend short [format "%s (setup %.1f ps, %d buffers)" $name $setup $count]
+    continue
   }
   lappend plan $name $count
   utl::info FLW 1026 [format "%s: hold %.1f ps, setup %.1f ps, %d buffer(s)." $name $hold $setup $count]
+}
+if {[llength $short] > 0} {
+  utl::error FLW 1025 "[llength $short] endpoints have too little setup slack for their buffers: [lrange $short 0 4]"
+}
+if {[llength $ports] > 0} {
+  utl::error FLW 1024 "[llength $ports] hold endpoints under the margin are ports, which get no buffer here: [lrange $ports 0 4]"
 }
 
 # 2. Fillers out, the global router's incremental mode on, the buffers in
