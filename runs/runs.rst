@@ -28,6 +28,7 @@ layout 3, global route         detailed route      +25.4       0         +15.0  
 layout 3, routed               sign-off            -9.8        -18.2     -3.0       0         1      --
 layout 3, setup ECO            sign-off            -3.1        -3.1      -3.0       0         1      --
 layout 3, second ECO           sign-off            +6.3        0         +1.1       0         1      --
+layout 3, routing ECO          sign-off            +6.4        0         +1.2       0         0      --
 =============================  ==================  ==========  ========  =========  ========  =====  ==========
 
 Placement 1 ran on the RTL before the target terms were pipelined, and
@@ -78,6 +79,8 @@ router's own count. The "setup ECO" row is the same layout after the
 threshold swaps of ``make eco`` (``third_layout.rst``), signed off again,
 and the "second ECO" row the same layout after the ECO that reads the
 extraction again after each round of setup swaps and swaps the SRAMs' own
-clock buffers to SLVT for hold.
-``layout.png`` is now this routed database.
+clock buffers to SLVT for hold. The "routing ECO" row adds the ECO's
+detailed route, which repaired the flow router's last violation in place;
+its sign-off run passed (SIGNOFF PASS, ``signoff.rst``).
+``layout.png`` is now the database of that run.
 

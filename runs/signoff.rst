@@ -188,3 +188,64 @@ netlist, SPEF, GDS and SDC of the ECO's database, with the LEF check
 passing. ``make signoff`` ended with "8 passed, 1 failed", the failed step
 being the sign-off run, on the pending row named above. The run took 1 h
 24 min, from 13:05 to 14:29, from the ECO to the last view.
+
+After the routing ECO
+---------------------
+
+``make signoff NUM_CORES=14 SIGNOFF_CORES=14`` in the same clean clone,
+with the locked limits beside it. The flow's stages and the swaps of the
+second ECO were up to date. At commit "Repair the flow's routing
+violations in place in the routing ECO" the routing ECO
+(``third_layout.rst``, 50 minutes) and the final report and GDS ran; the
+sign-off run that followed was stopped in its first minutes, to take the
+routing and DRC rows off the pending list, and ``make signoff`` ran again
+at commit "Describe the routing ECO in the specification and take the
+routing rows off the pending list", which found the layout up to date and
+ran ``signoff run signoff/tdmr_detector.toml -j 14 --record`` (signoff
+1.6d, 17 minutes), the own checks and the views, 39 minutes in all. Its
+figures are in ``runs/signoff.csv``.
+
+Verdict::
+
+    SIGNOFF PASS tdmr_detector: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
+    faults, record
+
+=============  =====================================================================
+check          result
+=============  =====================================================================
+slack          setup +6.4 ps (func, SS, ``u_warmup/metrics_q[33]`` to
+               ``u_llr_unit/path_sum_q[286]``), hold +1.2 ps (FF, func and shift,
+               ``u_bmu/out_word[210]`` to ``u_fwd/metrics_q[54]/SI``)
+routing        0 violations, 0 shorts, 0 of 89,969 signal nets open; wire length
+               684,969 um
+drc            0 markers judged (92 of 459 windows); 110,300 markers in 18 rules
+               that stock blocks break too are not judged
+lock           both items passed: the project's copies equal the locked limits
+=============  =====================================================================
+
+Every other check passed as after the second ECO, LVS, parasitics, clocks
+and electrical among them. The power estimate is 81.5 mW.
+
+The own checks on the same database: the scan shift simulation of the
+final netlist passed in all eight chains (7,466 flops, 933 or 934 a
+chain); the SLVT share is 15.69% (13,996 of 89,220 logic cells); the pin
+check passed; the port-register report reads the stream port registers
+from 460.2 to 476.7 ps at SS; the loop-path report passed with +207.2,
++71.6 and +170.7 ps; the SLVT, pin, port-clock and loop-path checks each
+rejected their bad copy. The ECO check stopped its resizing copy
+(FLW-1004), the four-state reset check passed, and ``make views`` wrote
+the LEF, Liberty at SS and FF, netlist, SPEF, GDS and SDC of this database,
+with the LEF check passing.
+
+``make signoff`` ended with "9 passed, 1 failed": ``make eco-route-test``
+failed. At its 100 ps margin the first hold endpoint in name order was the
+output port ``apb_prdata[0]``, and the buffer step stopped on it
+(FLW-1024) before it reached a register's setup guard (FLW-1025), so the
+test saw the wrong error. Commit "Judge every hold endpoint of the buffer
+step before stopping" makes the step judge every endpoint and stop first on
+those whose setup cannot pay for their buffers; ``make eco-route-test`` of
+that commit in the same clone then passed, the step naming 1,113 endpoints
+with too little setup slack. That commit changes the routing ECO script, so
+a ``make signoff`` of it runs the routing ECO again; with no endpoint under
+the 0 ps buffer margin, the step's path through the script is the same,
+but that run has not been made.

@@ -205,5 +205,34 @@ wires of 35 nets, ``net10281`` among them. Then:
   pass counted 172 and the second none, in 41 minutes on 10 threads with a
   peak of 32 GB.
 
-That database has not been extracted or signed off, and the script is not
-part of the flow yet.
+That database has not been extracted or signed off.
+
+Routing ECO in the flow
+-----------------------
+
+``flow/eco_route.tcl`` became the third step of ``make eco``, after the
+swaps of the second ECO (42, the same as before), with a buffer margin of
+0 ps: the clock-buffer swaps had left every hold slack at FF above 1 ps, so
+no buffer went in, and the step had only the flow router's violation to
+repair. Both runs below were ``make signoff NUM_CORES=14`` in the clean
+clone, on 14 threads.
+
+Commit "Add the routing ECO step: hold buffers under a margin and the
+detailed route again" removed the wire of ``net10281`` (31 pins across the
+branch-metric unit) and routed it again from nothing. The global router
+gave it guides along one M4 row at y 27.4 to 27.9 um, from x 50.7 to
+73.5 um. The detailed router stopped once with DRT-1231 on
+``u_warmup/gamma[271]/SE`` as in the scratch runs, and ran on with that
+net's wire removed; its passes counted 74, 25, 23, 23 and 23 violations,
+all 23 between ``net10281`` and its neighbours on that row. With the wires
+of the nine nets that it named removed too, a second detailed route
+counted 159, 38, 29, 23, 23 and 23, the same 23. The run was stopped there.
+
+Commit "Repair the flow's routing violations in place in the routing ECO"
+keeps the wires of the nets in the flow's report and lets the detailed
+router repair them where they lie. After the same DRT-1231 stop and
+restart, its passes counted 21, 1, 1, 1 and 0 violations (the last a
+stubborn-tile pass), in 27 minutes with a peak of 35 GB; the antenna check
+found no violation, and the fillers went back (104,058). The whole step took
+50 minutes, from reading the database to writing it. Sign-off of the result
+is in ``signoff.rst``.

@@ -7,17 +7,18 @@ values of both adjacent tracks into account. It takes two equalized samples a
 cycle and sends two 6-bit LLRs a cycle to the LDPC decoder, at 900 MHz on
 ASAP7, as one flat hard macro with seven SRAMs for an L-shaped slot.
 
-The design is **not signed off**. The RTL is frozen. The third layout ran
-from a clean checkout of commit `abd7f26` through scan, the clock tree,
-global and detailed routing to the GDS, and `make signoff` ran the whole
-sign-off on it to a verdict (SIGNOFF FAIL, 21 checks passing). With the
-ECO of commit `51cabc2` on the same layout (threshold swaps only), setup
-and hold are met at sign-off (+6.3 ps at SS, +1.1 ps at FF), and every
-check passes but two that stay open on one spot
-([runs/signoff.rst](runs/signoff.rst)): one M4 spacing violation that the
-detailed router left, which is also the DRC check's two markers. That
-run's verdict reads SIGNOFF FAIL only because the clean checkout still
-listed slack as pending; the row is now removed.
+The design is **signed off**: `make signoff` of commit `891215a` in a clean
+checkout ended in SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt,
+levels, faults and record had nothing to judge), with the project's own
+checks and the hand-off views passing beside it but for the routing ECO's
+bad-input test, which stopped on the wrong error and passes after a fix
+([runs/signoff.rst](runs/signoff.rst)). The RTL is frozen. The layout is the
+third one, run from a clean checkout of commit `abd7f26` through scan, the
+clock tree, global and detailed routing to the GDS; the ECO of `make eco`
+then swaps 42 cells' threshold voltage for setup and hold and lets the
+detailed router repair the one violation that the flow's router left
+([runs/third_layout.rst](runs/third_layout.rst)). The release bars
+(`signoff run --release`) have not been run.
 
 ![Routed layout of the third layout, clock nets drawn](runs/layout.png)
 
@@ -25,9 +26,9 @@ listed slack as pending; the row is now removed.
 
 Figures come from commit `abd7f26` ("Buffer each scan input at its port,
 repair slew with a margin, raise the setup margin"): the third layout and
-its sign-off run from a clean checkout, and from commit `51cabc2` for the
-rows that the ECO changes (setup, hold, SLVT share), recorded in
-[runs/third_layout.rst](runs/third_layout.rst) and
+its sign-off run from a clean checkout, and from commit `891215a` for the
+rows that the ECO changes (setup, hold, SLVT share, routing, DRC), recorded
+in [runs/third_layout.rst](runs/third_layout.rst) and
 [runs/signoff.rst](runs/signoff.rst), except where a row names another run.
 Timing, power and drop rest on the SRAMs' typical-only timing views, so they
 are estimates.
@@ -43,15 +44,15 @@ are estimates.
 | utilization of the L at the floorplan | 54% | 53.97% | `make floorplan` |
 | scan | 8 chains, balanced | 8 chains of 933 or 934 flops; 7,466 flops flushed in simulation of the final netlist | `make check-scan-final` |
 | skew among the stream port registers | 30 ps | 16.5 ps at SS, 22.7 ps at FF on the routed design; sign-off's port skew over all port registers passes | `make check-layout`, sign-off `clocks` |
-| setup at SS, func | 0 ps | +6.3 ps after the ECO; -9.8 ps (4 endpoints) before it; +25.4 ps at global route | [runs/signoff.rst](runs/signoff.rst) |
-| hold, every corner and mode | 0 ps | +1.1 ps at FF in func and shift after the ECO; -3.0 ps (2 SRAM write-data inputs) before it; shift was -407 ps in the second layout | [runs/signoff.rst](runs/signoff.rst) |
+| setup at SS, func | 0 ps | +6.4 ps after the ECO; -9.8 ps (4 endpoints) before it; +25.4 ps at global route | [runs/signoff.rst](runs/signoff.rst) |
+| hold, every corner and mode | 0 ps | +1.2 ps at FF in func and shift after the ECO; -3.0 ps (2 SRAM write-data inputs) before it; shift was -407 ps in the second layout | [runs/signoff.rst](runs/signoff.rst) |
 | clock insertion delay at SS | about 300 ps | 460 to 477 ps at the stream port registers; 533 ps median in the first layout | `make check-layout`, [runs/clock_tree.rst](runs/clock_tree.rst) |
 | SLVT share of cells | at most 35% | 15.69% of the final netlist's logic cells after the ECO (15.64% before) | `make check-layout` |
 | global route overflow | 0 | 0 | [runs/third_layout.rst](runs/third_layout.rst) |
 | hold buffers | no target | 1,694 after the tree, 186 more at global route | [runs/third_layout.rst](runs/third_layout.rst) |
 | state-metric loops at SS (forward, warm-up, backward) | 0 ps, no exception | +207.2, +71.6, +170.7 ps on the routed design with extracted parasitics | `make loop-paths` |
-| detailed routing | no violation | 1 violation after seven passes (2 h 8 min on 14 threads, peak 36.3 GB), against 40 in 4 h 20 min before | [runs/third_layout.rst](runs/third_layout.rst) |
-| DRC | no marker | 2 markers of M4.S.1, at the router's violation (92 of 459 windows checked); M6.W.2 and V7.M7.EN.1 gone with the new supply grid | [runs/signoff.rst](runs/signoff.rst) |
+| detailed routing | no violation | none after the ECO's repair (27 min); the flow's router left 1 after seven passes (2 h 8 min on 14 threads, peak 36.3 GB) | [runs/third_layout.rst](runs/third_layout.rst) |
+| DRC | no marker | none judged after the ECO (92 of 459 windows checked); 2 markers of M4.S.1 at the router's violation before it | [runs/signoff.rst](runs/signoff.rst) |
 | LVS | clean | clean | [runs/signoff.rst](runs/signoff.rst) |
 | static drop | at most 3% | passes; 1.56% VDD, 1.66% VSS in the flow's own analysis at 217 mW | [runs/signoff.rst](runs/signoff.rst), [runs/third_layout.rst](runs/third_layout.rst) |
 | power, sign-off workload (estimate) | -- | 81.4 mW | [runs/signoff.rst](runs/signoff.rst) |
@@ -70,27 +71,22 @@ to a verdict, with its figures in [runs/signoff.csv](runs/signoff.csv), the
 loop-path report on the routed design, the own checks of the final database
 (SLVT share, pins, port-register clocks) with their bad inputs, and the
 hand-off views (`make views`: LEF, Liberty at SS and FF, netlist, SPEF, GDS,
-SDC) with the LEF check. After the ECO every sign-off check passes its own
-items except routing and DRC: function, equivalence, RTL match, gate-level
-simulation, structure, crossings, placement, macros, grid, antenna (the kit
-has none), power, static drop, LVS, clocks, electrical, corners,
-parasitics, constraints and slack.
+SDC) with the LEF check, the scripted ECO on the routed database (threshold
+swaps, then the detailed router's repair), and sign-off: every check
+passes, function, equivalence, RTL match, gate-level simulation, structure,
+crossings, placement, macros, grid, power, static drop, LVS, DRC, routing,
+clocks, electrical, corners, parasitics, constraints and slack among them.
 
-Open, each with its figure and cause in [signoff/pending](signoff/pending):
-
-- one M4 spacing violation left by the detailed router, which is also the
-  DRC check's two markers: the ECO stage swaps cells only and reroutes no
-  wire. A routing ECO (delay buffers where hold is under a margin, and the
-  detailed router again on their nets and on the router's violation) ended
-  without a violation in a scratch run once the clock nets' double-spacing
-  rule was lifted for it; it is not part of the flow yet
-  ([runs/third_layout.rst](runs/third_layout.rst));
-- the lock comparison did not run in the clean checkout, which has no locked
-  limits beside it; the working tree's runs compare them.
+Open: nothing on [signoff/pending](signoff/pending). Not run: the release
+bars of `signoff run --release`, and a whole `make signoff` of the commits
+after `891215a`: in that run `make eco-route-test` failed on the wrong
+error, and the fix (commit "Judge every hold endpoint of the buffer step
+before stopping") changes the routing ECO script, so the next run routes
+the ECO again; only `make eco-route-test` of the fix has run, and passed.
 
 Known weaknesses, not failures of any check:
 
-- hold at FF is met by 1.1 ps at a scan input and a few ps at the SRAM
+- hold at FF is met by 1.2 ps at a scan input and a few ps at the SRAM
   write-data inputs, less than the few ps by which a flat top can read a
   block's hold worse than the block alone;
 - the clock insertion delay is 460 to 477 ps at SS at the stream port
