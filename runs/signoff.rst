@@ -246,6 +246,14 @@ step before stopping" makes the step judge every endpoint and stop first on
 those whose setup cannot pay for their buffers; ``make eco-route-test`` of
 that commit in the same clone then passed, the step naming 1,113 endpoints
 with too little setup slack. That commit changes the routing ECO script, so
-a ``make signoff`` of it runs the routing ECO again; with no endpoint under
-the 0 ps buffer margin, the step's path through the script is the same,
-but that run has not been made.
+a ``make signoff`` of it runs the routing ECO again.
+
+That run followed: ``make signoff NUM_CORES=14 SIGNOFF_CORES=14`` of commit
+"Record the sign-off after the routing ECO: SIGNOFF PASS" in the same clean
+clone, 1 h 53 min from the routing ECO to the last view. The routing ECO
+repeated the earlier run pass for pass (the same DRT-1231 restart, then 21,
+1, 1, 1 and 0 violations), the sign-off run ended in the same verdict,
+SIGNOFF PASS with 28 checks passed, and wrote the same figures to
+``runs/signoff.csv``; ``make signoff`` ended with "10 passed, 0 failed",
+``make eco-route-test`` stopping the 100 ps margin on its setup guard
+(FLW-1025). The own checks' figures are those above.

@@ -7,11 +7,10 @@ values of both adjacent tracks into account. It takes two equalized samples a
 cycle and sends two 6-bit LLRs a cycle to the LDPC decoder, at 900 MHz on
 ASAP7, as one flat hard macro with seven SRAMs for an L-shaped slot.
 
-The design is **signed off**: `make signoff` of commit `891215a` in a clean
+The design is **signed off**: `make signoff` of commit `6190c5e` in a clean
 checkout ended in SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt,
 levels, faults and record had nothing to judge), with the project's own
-checks and the hand-off views passing beside it but for the routing ECO's
-bad-input test, which stopped on the wrong error and passes after a fix
+checks and the hand-off views passing beside it ("10 passed, 0 failed")
 ([runs/signoff.rst](runs/signoff.rst)). The RTL is frozen. The layout is the
 third one, run from a clean checkout of commit `abd7f26` through scan, the
 clock tree, global and detailed routing to the GDS; the ECO of `make eco`
@@ -26,7 +25,7 @@ detailed router repair the one violation that the flow's router left
 
 Figures come from commit `abd7f26` ("Buffer each scan input at its port,
 repair slew with a margin, raise the setup margin"): the third layout and
-its sign-off run from a clean checkout, and from commit `891215a` for the
+its sign-off run from a clean checkout, and from commit `6190c5e` for the
 rows that the ECO changes (setup, hold, SLVT share, routing, DRC), recorded
 in [runs/third_layout.rst](runs/third_layout.rst) and
 [runs/signoff.rst](runs/signoff.rst), except where a row names another run.
@@ -78,11 +77,7 @@ crossings, placement, macros, grid, power, static drop, LVS, DRC, routing,
 clocks, electrical, corners, parasitics, constraints and slack among them.
 
 Open: nothing on [signoff/pending](signoff/pending). Not run: the release
-bars of `signoff run --release`, and a whole `make signoff` of the commits
-after `891215a`: in that run `make eco-route-test` failed on the wrong
-error, and the fix (commit "Judge every hold endpoint of the buffer step
-before stopping") changes the routing ECO script, so the next run routes
-the ECO again; only `make eco-route-test` of the fix has run, and passed.
+bars of `signoff run --release`.
 
 Known weaknesses, not failures of any check:
 
