@@ -96,10 +96,10 @@ FLOW_DRC_REPORT := $(FLOW_BUILD)/orfs/reports/asap7/tdmr_detector/base/5_route_d
 ECO_SETUP_MARGIN := 5
 # A block's hold inside a flat top reads a few ps worse than alone.
 ECO_HOLD_MARGIN  := 5
-# The clock-buffer swaps left every hold slack at FF above 1 ps on the third
-# layout, and each buffer's new nets are work for the detailed router, so
-# delay buffers go in only where hold still fails.
-ECO_BUFFER_MARGIN := 0
+# After the clock-buffer swaps, six endpoints of the third layout (four SRAM
+# write-data inputs and two scan inputs) held at FF by 1.2 to 4.3 ps, less
+# than that allowance. Each of them takes one buffer.
+ECO_BUFFER_MARGIN := 5
 ECO_HOLD_BUFFER   := BUFx2_ASAP7_75t_L
 ECO_BUFFER_DELAY  := 6
 ECO_ROUTE_ROUNDS  := 2
@@ -107,9 +107,23 @@ ECO_ROUTE_ENV = ECO_IN_SPEF=$(FLOW_RESULTS)/6_final.spef ECO_DRC_REPORT=$(FLOW_D
   ECO_HOLD_BUFFER=$(ECO_HOLD_BUFFER) ECO_BUFFER_DELAY=$(ECO_BUFFER_DELAY) \
   ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) ECO_THREADS=$(NUM_CORES) \
   FLOW_INPUTS=$(FLOW_INPUTS) TDMR_FLOW_SDC=$(FLOW_INPUTS)/constraints/flow.sdc
-.PHONY: eco
+
+# Each step's settings are kept in a file that is rewritten only when they
+# change, so that a new margin redoes the step that reads it.
+ECO_SWAP_SETTINGS  := ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+ECO_ROUTE_SETTINGS := ECO_BUFFER_MARGIN=$(ECO_BUFFER_MARGIN) ECO_HOLD_BUFFER=$(ECO_HOLD_BUFFER) \
+  ECO_BUFFER_DELAY=$(ECO_BUFFER_DELAY) ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS)
+.PHONY: eco eco-settings
+eco-settings:
+$(ECO_RESULTS)/swap_settings.txt: eco-settings
+	@mkdir -p $(@D)
+	@echo "$(ECO_SWAP_SETTINGS)" | cmp -s - $@ || echo "$(ECO_SWAP_SETTINGS)" > $@
+$(ECO_RESULTS)/route_settings.txt: eco-settings
+	@mkdir -p $(@D)
+	@echo "$(ECO_ROUTE_SETTINGS)" | cmp -s - $@ || echo "$(ECO_ROUTE_SETTINGS)" > $@
+
 $(ECO_RESULTS)/6_0_swapped.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef \
-  flow/eco.tcl flow/eco_apply.tcl flow/layer_rc.tcl constraints/flow.sdc
+  flow/eco.tcl flow/eco_apply.tcl flow/layer_rc.tcl constraints/flow.sdc $(ECO_RESULTS)/swap_settings.txt
 	@mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
 	ECO_IN_DB=$(FLOW_RESULTS)/6_final.odb ECO_IN_SPEF=$(FLOW_RESULTS)/6_final.spef \
 	  ECO_SWAPS=$(ECO_RESULTS)/eco_swaps.tcl \
@@ -119,7 +133,8 @@ $(ECO_RESULTS)/6_0_swapped.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_fi
 	ECO_IN_DB=$(FLOW_RESULTS)/6_final.odb ECO_SWAPS=$(ECO_RESULTS)/eco_swaps.tcl ECO_OUT_DB=$@.tmp \
 	  $(RUN_OPENROAD) flow/eco_apply.tcl 2>&1 | tee $(ECO_LOGS)/6_0_eco_apply.log
 	mv $@.tmp $@
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_0_swapped.odb $(FLOW_DRC_REPORT) flow/eco_route.tcl
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_0_swapped.odb $(FLOW_DRC_REPORT) flow/eco_route.tcl \
+  $(ECO_RESULTS)/route_settings.txt
 	@mkdir -p $(ECO_REPORTS)
 	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
