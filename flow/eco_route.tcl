@@ -6,7 +6,8 @@
 #
 #   1. every endpoint whose hold slack at FF is under ECO_BUFFER_MARGIN gets
 #      delay buffers in front of it, as many as the slack asks for at
-#      ECO_BUFFER_DELAY each, placed beside the net's driver;
+#      ECO_BUFFER_DELAY each, placed ECO_BUFFER_OFFSET from the endpoint
+#      toward the net's driver;
 #   2. the detailed placer places the new buffers, with every other cell
 #      locked where it stands;
 #   3. the wires of the nets whose pins changed are removed; the nets that
@@ -30,6 +31,7 @@
 #   ECO_BUFFER_MARGIN  hold slack to reach at FF with buffers, in ps
 #   ECO_HOLD_BUFFER    the delay buffer's master
 #   ECO_BUFFER_DELAY   the delay counted for each buffer at FF, in ps
+#   ECO_BUFFER_OFFSET  the buffer's distance from its endpoint, in um
 #   ECO_ROUTE_DRC      the detailed router's violation report to write
 #   ECO_ROUTE_ROUNDS   detailed routes at most
 #   ECO_OUT_DB         the database to write
@@ -37,8 +39,8 @@
 #   FLOW_HOME, FLOW_INPUTS, TDMR_FLOW_SDC
 
 foreach name {ECO_IN_DB ECO_IN_SPEF ECO_DRC_REPORT ECO_BUFFER_MARGIN ECO_HOLD_BUFFER \
-    ECO_BUFFER_DELAY ECO_ROUTE_DRC ECO_ROUTE_ROUNDS ECO_OUT_DB ECO_THREADS FLOW_HOME FLOW_INPUTS \
-    TDMR_FLOW_SDC} {
+    ECO_BUFFER_DELAY ECO_BUFFER_OFFSET ECO_ROUTE_DRC ECO_ROUTE_ROUNDS ECO_OUT_DB ECO_THREADS \
+    FLOW_HOME FLOW_INPUTS TDMR_FLOW_SDC} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     utl::error FLW 1021 "$name is not set."
   }
@@ -132,24 +134,41 @@ set status [dict create]
 foreach inst [$block getInsts] {
   dict set status [$inst getName] [$inst getPlacementStatus]
 }
+proc pin_center {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [$box xCenter]
+    set y [$box yCenter]
+  }
+  return [list $x $y]
+}
+set offset $::env(ECO_BUFFER_OFFSET)
 set changed_nets {}
 set new_insts {}
 set index 0
 foreach {name count} $plan {
   set pin [get_pins $name]
   set iterm [sta::sta_to_db_pin $pin]
-  # The buffer goes beside the net's driver: beside an SRAM's pin it sat in
-  # the row of the macro's pins, and in a trial on the third layout the
-  # router left ten violations on its net there.
+  # The buffer goes on the line from the endpoint to the net's driver,
+  # ECO_BUFFER_OFFSET from the endpoint, so that the net keeps its long wire
+  # and the buffer's own net is short. Beside an SRAM's pin the buffer sat in
+  # the row of the macro's pins (ten violations on its net in a trial), and
+  # beside the driver its net ran the whole way beside the driver's net (62
+  # shorts left on the SRAM nets after two rounds).
   set driver [[$iterm getNet] getFirstOutput]
   if {$driver eq "NULL"} {
     utl::error FLW 1038 "The net of $name has no driving cell pin."
   }
-  lassign [$driver getAvgXY] found x y
-  if {!$found} {
-    set box [[$driver getInst] getBBox]
-    set x [$box xCenter]
-    set y [$box yCenter]
+  lassign [pin_center $driver] driver_x driver_y
+  lassign [pin_center $iterm] load_x load_y
+  set distance [expr {hypot($driver_x - $load_x, $driver_y - $load_y)}]
+  set step [expr {min($offset * $dbu, $distance)}]
+  set x $load_x
+  set y $load_y
+  if {$distance > 0} {
+    set x [expr {$load_x + ($driver_x - $load_x) * $step / $distance}]
+    set y [expr {$load_y + ($driver_y - $load_y) * $step / $distance}]
   }
   for {set i 0} {$i < $count} {incr i} {
     lappend changed_nets [[$iterm getNet] getName]
