@@ -96,10 +96,12 @@ FLOW_DRC_REPORT := $(FLOW_BUILD)/orfs/reports/asap7/tdmr_detector/base/5_route_d
 ECO_SETUP_MARGIN := 5
 # A block's hold inside a flat top reads a few ps worse than alone.
 ECO_HOLD_MARGIN  := 5
-# After the clock-buffer swaps, six endpoints of the third layout (four SRAM
-# write-data inputs and two scan inputs) held at FF by 1.2 to 4.3 ps, less
-# than that allowance. Each of them takes one buffer.
-ECO_BUFFER_MARGIN := 5
+# Delay buffers go in only where hold still fails after the clock-buffer
+# swaps. A margin of 5 ps put one buffer at each of six endpoints of the
+# third layout (four SRAM write-data inputs, two scan inputs), and the
+# detailed router left 62 violations on the SRAM nets with the buffers at
+# the drivers and 22 with them beside the SRAMs.
+ECO_BUFFER_MARGIN := 0
 ECO_HOLD_BUFFER   := BUFx2_ASAP7_75t_L
 ECO_BUFFER_DELAY  := 6
 ECO_BUFFER_OFFSET := 5

@@ -236,3 +236,51 @@ stubborn-tile pass), in 27 minutes with a peak of 35 GB; the antenna check
 found no violation, and the fillers went back (104,058). The whole step took
 50 minutes, from reading the database to writing it. Sign-off of the result
 is in ``signoff.rst``.
+
+Hold buffers in the routing ECO
+-------------------------------
+
+After the routing ECO, six endpoints held at FF by less than 5 ps in
+sign-off's timing: four SRAM write-data inputs and two scan inputs.
+
+==============================================  ========
+endpoint                                        hold, FF
+==============================================  ========
+``u_fwd/metrics_q[54]/SI``                      +1.2 ps
+``u_bm_store/bank[1].u_sram/ram/wd_in[58]``     +1.7 ps
+``u_bm_store/bank[3].u_sram/ram/wd_in[56]``     +3.0 ps
+``u_cfg_regs/g_table[67].entry_q[19]/SI``       +3.1 ps
+``u_bm_store/bank[1].u_sram/ram/wd_in[199]``    +3.5 ps
+``u_bm_store/bank[0].u_sram/ram/wd_in[63]``     +4.3 ps
+==============================================  ========
+
+That is less than the few ps by which a flat top can read a block's hold
+worse than the block alone, so the buffer margin of the routing ECO went
+from 0 to 5 ps, one BUFx2 at each of the six endpoints. The ECO's steps
+also became dependent on their settings, kept in a file that make rewrites
+only when they change, so that a new margin redoes the step.
+
+The first run, ``make signoff NUM_CORES=14`` of commit "Buffer the six hold
+endpoints under 5 ps in the routing ECO, and redo an ECO step when its
+settings change" in the clean clone, placed each buffer beside its net's
+driver. The swaps came out as before (42), the six buffers went in, and 12
+nets were routed again. The detailed router's passes counted 73, 70, 63,
+63, 62, 62 and 62 violations, and a second round stayed at 62 through
+every pass:
+
+======================  =====  ===================================================
+rule                    count  where
+======================  =====  ===================================================
+short                   53     M2, M4 and M6, along the SRAM nets' new wires
+end-of-line keep-out    9      M2 to M4, on the same nets
+======================  =====  ===================================================
+
+Every marker was on the nets of the four SRAM endpoints. Placed beside the
+driver, each buffer's output net ran the full length of the old net, up to
+82 um, beside that net's own new wire (``wd_in[199]`` of bank 1: driver at
+x 53 um, pin at x 123 um; ``wd_in[56]`` of bank 3: 145 and 227 um). The
+shorts sit at steps of about 4 um along one M2 track (y 106.6 um) and one
+M6 track (y 153.4 um), where the long new wires cross other nets; the
+global router's guides for them were not examined. The two scan-input buffers, whose nets are a few um long,
+routed clean. The run was stopped after the routing ECO; nothing of it was
+signed off.
