@@ -29,6 +29,8 @@ layout 3, routed               sign-off            -9.8        -18.2     -3.0   
 layout 3, setup ECO            sign-off            -3.1        -3.1      -3.0       0         1      --
 layout 3, second ECO           sign-off            +6.3        0         +1.1       0         1      --
 layout 3, routing ECO          sign-off            +6.4        0         +1.2       0         0      --
+layout 3, buffers at drivers   ECO detailed route  --          --        --         --        62     --
+layout 3, buffers near pins    ECO detailed route  --          --        --         --        22     --
 =============================  ==================  ==========  ========  =========  ========  =====  ==========
 
 Placement 1 ran on the RTL before the target terms were pipelined, and
@@ -82,5 +84,7 @@ extraction again after each round of setup swaps and swaps the SRAMs' own
 clock buffers to SLVT for hold. The "routing ECO" row adds the ECO's
 detailed route, which repaired the flow router's last violation in place;
 its sign-off run passed (SIGNOFF PASS, ``signoff.rst``).
-``layout.png`` is now the database of that run.
+``layout.png`` is now the database of that run. The two rows after it are
+trials of hold buffers in the routing ECO, stopped with the detailed
+router's violations that the DRC column gives (``third_layout.rst``).
 

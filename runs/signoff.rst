@@ -1,10 +1,11 @@
 Sign-off of the third layout
 ============================
 
-Three sign-off runs of the third layout are recorded here: the one of
+The sign-off runs of the third layout are recorded here: the one of
 ``make signoff`` from the clean checkout, before the setup ECO, one after
-that ECO, and one after the second ECO (last section), whose figures are
-in ``runs/signoff.csv``.
+that ECO, one after the second ECO, the runs after the routing ECO, whose
+figures are in ``runs/signoff.csv``, and the release bars on that last
+database.
 
 Before the ECO
 --------------
@@ -257,3 +258,25 @@ SIGNOFF PASS with 28 checks passed, and wrote the same figures to
 ``runs/signoff.csv``; ``make signoff`` ended with "10 passed, 0 failed",
 ``make eco-route-test`` stopping the 100 ps margin on its setup guard
 (FLW-1025). The own checks' figures are those above.
+
+Release bars
+------------
+
+``signoff run signoff/tdmr_detector.toml -j 14 --release --out
+build/signoff_release`` (signoff 1.6d) in the same clean clone at commit
+"Record the whole make signoff of the fixed routing ECO: SIGNOFF PASS 10 of
+10 steps", on the database, GDS and netlists of the run above, 25 minutes.
+At a release an open item fails, and the record check compares the run's
+figures with ``runs/signoff.csv`` instead of writing them.
+
+Verdict::
+
+    SIGNOFF PASS tdmr_detector: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+    faults
+
+Every check passed with the items and figures of the run above. ``record``
+passed all 17 of its items, each figure within 2% of the file (a slack
+within 2% of the period). ``drc`` again ran on 92 of the 459 windows that
+it draws, with 110,300 markers in the 18 rules that stock blocks break too,
+not judged. ``mutants`` left the same three control survivors
+(``mutants.rst``).

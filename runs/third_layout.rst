@@ -284,3 +284,34 @@ M6 track (y 153.4 um), where the long new wires cross other nets; the
 global router's guides for them were not examined. The two scan-input buffers, whose nets are a few um long,
 routed clean. The run was stopped after the routing ECO; nothing of it was
 signed off.
+
+The second run, ``make signoff NUM_CORES=14`` of commit "Place each hold
+buffer 5 um from its endpoint toward the driver, not beside the driver",
+kept the same six buffers but placed each one 5 um from its endpoint, on
+the line to the driver (bank 3's at x 222.5 um, 5 um from its pin at
+x 227.5 um). The buffers' own nets were then a few um long, and the
+router's passes counted 87, 30, 24, 23, 23, 22, 22 and 22 violations, and
+22 again in the first pass of the second round, where the run was stopped:
+
+==============================================  =====  =================================
+net                                             marks  where
+==============================================  =====  =================================
+``net8306`` (driver of bank 1 ``wd_in[58]``)    10     M2 shorts along y 114.2 um
+                                                       with ``u_fwd`` nets
+bank 3 ``eco_hold_net`` (to ``wd_in[56]``)      10     M4 end-of-line rules at the
+                                                       SRAM pin (227.44, 56.12) um
+others                                          2      one each
+==============================================  =====  =================================
+
+The input side is the remaining cause: a net that gains a buffer changes
+its pins, so its whole wire is removed and routed again, and ``net8306``
+(five pins from x 38 to 100 um) came back as a long M2 run through the
+forward unit, as in the first run. The bank 3 buffer's net reaches its pin
+on M4 in the macro's pin row, where the end-of-line rules of the
+neighbouring pins' wires leave no room.
+
+Both runs are stopped trials, and the buffer margin is back at 0 ps, so
+the routing ECO adds no buffer and its result is that of the earlier
+section. The hold margin of +1.2 ps at FF stays a listed weakness. A
+repair that keeps the driver's wire and reroutes only the branch to the
+moved pin was not tried.

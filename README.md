@@ -17,7 +17,8 @@ clock tree, global and detailed routing to the GDS; the ECO of `make eco`
 then swaps 42 cells' threshold voltage for setup and hold and lets the
 detailed router repair the one violation that the flow's router left
 ([runs/third_layout.rst](runs/third_layout.rst)). The release bars
-(`signoff run --release`) have not been run.
+(`signoff run --release`) pass on the same database: SIGNOFF PASS, 29 checks
+passed, the record check among them.
 
 ![Routed layout of the third layout, clock nets drawn](runs/layout.png)
 
@@ -76,14 +77,17 @@ passes, function, equivalence, RTL match, gate-level simulation, structure,
 crossings, placement, macros, grid, power, static drop, LVS, DRC, routing,
 clocks, electrical, corners, parasitics, constraints and slack among them.
 
-Open: nothing on [signoff/pending](signoff/pending). Not run: the release
-bars of `signoff run --release`.
+Open: nothing on [signoff/pending](signoff/pending). The release bars of
+`signoff run --release` pass ([runs/signoff.rst](runs/signoff.rst)).
 
 Known weaknesses, not failures of any check:
 
-- hold at FF is met by 1.2 ps at a scan input and a few ps at the SRAM
-  write-data inputs, less than the few ps by which a flat top can read a
-  block's hold worse than the block alone;
+- hold at FF is met by 1.2 ps at a scan input and 1.7 to 4.3 ps at four
+  SRAM write-data inputs, less than the few ps by which a flat top can read
+  a block's hold worse than the block alone; two trials of delay buffers at
+  these six endpoints in the routing ECO left 62 and 22 routing violations
+  on the SRAM nets and were stopped
+  ([runs/third_layout.rst](runs/third_layout.rst));
 - the clock insertion delay is 460 to 477 ps at SS at the stream port
   registers, against about 300 ps in the specification's clock-tree table;
 - the DRC deck ran on 92 of the die's 459 windows, as sign-off draws them;
@@ -97,7 +101,7 @@ Known weaknesses, not failures of any check:
 
 The tools the project needs are on the build machine: `signoff` (the sign-off
 command, which judges the design), OpenROAD-flow-scripts with OpenROAD and
-Yosys, Verilator, Icarus Verilog and Python 3 with docutils.
+Yosys, Verilator, Icarus Verilog and Python 3.
 
 | command | what it does |
 |---|---|
