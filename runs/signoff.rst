@@ -259,6 +259,16 @@ SIGNOFF PASS with 28 checks passed, and wrote the same figures to
 ``make eco-route-test`` stopping the 100 ps margin on its setup guard
 (FLW-1025). The own checks' figures are those above.
 
+The layout was built again from the same inputs in ``make signoff
+NUM_CORES=14 SIGNOFF_CORES=14`` of commit "Set the hold buffer margin back
+to 0: both placements of the six buffers left routing violations" in the
+same clean clone, 1 h 48 min. The routing ECO's settings file was new, so
+the routing ECO ran again, with no buffer: the same DRT-1231 restart, then
+21, 1, 1, 1 and 0 violations, as before. The sign-off run ended in SIGNOFF
+PASS with 28 checks passed and wrote ``runs/signoff.csv`` unchanged, and
+``make signoff`` ended with "10 passed, 0 failed". The loop-path report of
+this run is ``runs/loop_paths.txt``.
+
 Release bars
 ------------
 

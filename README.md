@@ -7,10 +7,11 @@ values of both adjacent tracks into account. It takes two equalized samples a
 cycle and sends two 6-bit LLRs a cycle to the LDPC decoder, at 900 MHz on
 ASAP7, as one flat hard macro with seven SRAMs for an L-shaped slot.
 
-The design is **signed off**: `make signoff` of commit `6190c5e` in a clean
+The design is **signed off**: `make signoff` of commit `cbc3bfb` in a clean
 checkout ended in SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt,
 levels, faults and record had nothing to judge), with the project's own
-checks and the hand-off views passing beside it ("10 passed, 0 failed")
+checks and the hand-off views passing beside it ("10 passed, 0 failed"),
+and with the same figures as the run of commit `6190c5e` before it
 ([runs/signoff.rst](runs/signoff.rst)). The RTL is frozen. The layout is the
 third one, run from a clean checkout of commit `abd7f26` through scan, the
 clock tree, global and detailed routing to the GDS; the ECO of `make eco`
@@ -50,7 +51,7 @@ are estimates.
 | SLVT share of cells | at most 35% | 15.69% of the final netlist's logic cells after the ECO (15.64% before) | `make check-layout` |
 | global route overflow | 0 | 0 | [runs/third_layout.rst](runs/third_layout.rst) |
 | hold buffers | no target | 1,694 after the tree, 186 more at global route | [runs/third_layout.rst](runs/third_layout.rst) |
-| state-metric loops at SS (forward, warm-up, backward) | 0 ps, no exception | +207.2, +71.6, +170.7 ps on the routed design with extracted parasitics | `make loop-paths` |
+| state-metric loops at SS (forward, warm-up, backward) | 0 ps, no exception | +207.2, +71.6, +170.7 ps on the routed design with extracted parasitics | `make loop-paths`, [runs/loop_paths.txt](runs/loop_paths.txt) |
 | detailed routing | no violation | none after the ECO's repair (27 min); the flow's router left 1 after seven passes (2 h 8 min on 14 threads, peak 36.3 GB) | [runs/third_layout.rst](runs/third_layout.rst) |
 | DRC | no marker | none judged after the ECO (92 of 459 windows checked); 2 markers of M4.S.1 at the router's violation before it | [runs/signoff.rst](runs/signoff.rst) |
 | LVS | clean | clean | [runs/signoff.rst](runs/signoff.rst) |
