@@ -274,8 +274,10 @@ Release bars
 
 ``signoff run signoff/tdmr_detector.toml -j 14 --release --out
 build/signoff_release`` (signoff 1.6d) in the same clean clone at commit
-"Record the whole make signoff of the fixed routing ECO: SIGNOFF PASS 10 of
-10 steps", on the database, GDS and netlists of the run above, 25 minutes.
+"Record the whole make signoff of the fixed routing ECO: SIGNOFF PASS, 10 of
+10 steps", on the database, GDS and netlists of the ``make signoff`` of
+commit "Record the sign-off after the routing ECO: SIGNOFF PASS", 25
+minutes.
 At a release an open item fails, and the record check compares the run's
 figures with ``runs/signoff.csv`` instead of writing them.
 
@@ -284,7 +286,7 @@ Verdict::
     SIGNOFF PASS tdmr_detector: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
     faults
 
-Every check passed with the items and figures of the run above. ``record``
+Every check passed with the items and figures of that run. ``record``
 passed all 17 of its items, each figure within 2% of the file (a slack
 within 2% of the period). ``drc`` again ran on 92 of the 459 windows that
 it draws, with 110,300 markers in the 18 rules that stock blocks break too,
