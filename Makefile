@@ -199,6 +199,9 @@ picture:
 # Hand-off views of the routed database
 include flow/views.mk
 
+# Cells by unit and the branch-metric word's wires
+include flow/floorplan_report.mk
+
 # Own floorplan check, and its bad input
 # The bad copy must fail for each planted fault, and for nothing else.
 $(FLOW_REPORTS)/check_%.txt: $(FLOW_RESULTS)/%.odb flow/check_floorplan.tcl flow/config.mk
