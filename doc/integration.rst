@@ -9,83 +9,157 @@ reset, and the scan ports, are on the south edge. The ports and registers are
 specified in the interface description ("TDMR soft detector interface"), and
 the function in the specification ("TDMR soft detector specification").
 
+The block is signed off. Unless a line names another run, the figures here
+come from ``make signoff`` of commit ``cbc3bfb`` in a clean checkout, which
+ended in SIGNOFF PASS (``runs/signoff.rst``), and from its final database.
+Figures that run did not record were measured with OpenSTA on that
+database, with sign-off's extracted parasitics and ``constraints/func.sdc``,
+one corner per session, and the text says so. The SRAMs have typical-only
+timing views and no power model, so every timing, power and drop figure in
+these notes is an estimate.
+
 Slot and outline
 ----------------
 
 The block is an L with a bounding box of 1.6 wide to 1 high. The top-right
-corner, 40% of the width and 50% of the height, is a notch for the
-timing-recovery block. The outline was sized for 54% utilization from the
-cell area of synthesis (scan flops included) and the macros, and is fixed at
-RTL freeze:
+corner, 40% of the width and 50% of the height, is the notch that belongs to
+the timing-recovery block. The outline was sized for 54% utilization at RTL
+freeze and does not change.
 
 ======================  ====================================================================
 item                    value
 ======================  ====================================================================
 bounding box            261.792 x 163.620 um, 42,834 um2
-notch                   104.706 x 81.810 um, top right
 vertices (um)           (0, 0), (261.792, 0), (261.792, 81.810), (157.086, 81.810),
                         (157.086, 163.620), (0, 163.620)
+notch                   x 157.086 to 261.792, y 81.810 to 163.620 (104.706 x 81.810 um)
 area of the L           34,268 um2
-core area of the L      33,354 um2, 1.08 um inside every edge
+core                    1.08 um inside every edge of the L, notch edges included,
+                        33,354 um2
 ======================  ====================================================================
 
 Nothing of the block enters the notch on any layer: no cell, wire, strap, pin
-or fill. The LEF shows the L. Note that the kit's technology LEF defines no
-overlap layer, so a tool that takes only the LEF's size sees the bounding box.
-The SoC floorplan must keep the notch free for the timing-recovery block.
+or fill. The LEF keeps the bounding box as its ``SIZE``, because LEF has no
+polygon outline, and draws the L as two obstruction rectangles on every
+layer, M1 to M9 included. The lower bar is (0, 0) to (261.792, 81.810) and
+the arm (0, 81.810) to (157.086, 163.620). The notch carries no obstruction,
+so the timing-recovery block and its wires may use it on every layer. The
+whole L is blocked, so no SoC wire crosses the block.
 
 Pins
 ----
 
-======  ============================================================  =====
-edge    ports                                                         pins
-======  ============================================================  =====
-west    ``clk``, ``rst_n``, ``smp_valid``, ``smp_start``,             18
-        ``smp_data``
-south   ``nbr_*`` toward the west end, then ``pclk``, ``presetn``     127
-        and ``apb_*``, then ``scan_en``, ``test_mode``, ``scan_in``,
-        ``scan_out`` toward the east end
-east    ``llr_valid``, ``llr_data``, ``llr_window``, on the lower     22
-        bar
-======  ============================================================  =====
+Every signal pin is a single shape on the die edge, 0.192 um deep and
+0.024 um wide. Positions below are the centres of the shapes in the LEF
+written by ``make views``, measured along the edge from the south-west
+corner. A bus occupies one row, bit 0 first, at the pitch given.
 
-No pin is placed on the two notch edges or on the north edge of the arm. The
-supply pins are M9 straps over the whole L. Pin layers and positions are in
-the LEF.
+West edge, M4, x = 0 (18 pins, y 39.900 to 89.628):
+
+======================  ===  ==================  =========
+ports                   dir  y (um)              pitch (um)
+======================  ===  ==================  =========
+``rst_n``               in   39.900
+``clk``                 in   41.868
+``smp_valid``           in   73.788
+``smp_start``           in   74.844
+``smp_data[0:13]``      in   75.900 to 89.628    1.056
+======================  ===  ==================  =========
+
+South edge, M5, y = 0 (127 pins, x 36.636 to 193.164):
+
+======================  ===  ==================  =========
+ports                   dir  x (um)              pitch (um)
+======================  ===  ==================  =========
+``nbr_valid``           in   36.636
+``nbr_start``           in   37.740
+``nbr_data[0:23]``      in   38.844 to 64.236    1.104
+``pclk``                in   73.308
+``presetn``             in   74.364
+``apb_paddr[0:11]``     in   75.420 to 87.036    1.056
+``apb_penable``         in   88.092
+``apb_prdata[0:31]``    out  89.148 to 121.884   1.056
+``apb_pready``          out  122.940
+``apb_psel``            in   123.996
+``apb_pslverr``         out  125.052
+``apb_pwdata[0:31]``    in   126.108 to 158.844  1.056
+``apb_pwrite``          in   159.900
+``scan_en``             in   172.764
+``test_mode``           in   173.964
+``scan_in[0:7]``        in   175.164 to 183.564  1.2
+``scan_out[0:7]``       out  184.764 to 193.164  1.2
+======================  ===  ==================  =========
+
+East edge, M4, x = 261.792, on the lower bar (22 pins, y 3.996 to 29.196):
+
+======================  ===  ==================  =========
+ports                   dir  y (um)              pitch (um)
+======================  ===  ==================  =========
+``llr_valid``           out  3.996
+``llr_data[0:11]``      out  5.196 to 18.396     1.2
+``llr_window[0:8]``     out  19.596 to 29.196    1.2
+======================  ===  ==================  =========
+
+No pin lies on the north edge of the arm or on the two notch edges.
+``apb_paddr[1:0]`` and ``apb_pwdata[31:23]`` have pins but drive nothing,
+because no register uses those bits. The supply pins are described under
+"Power".
 
 Clocks
 ------
 
-=========  =====  =================  =======  ==========================================
-clock      edge   ``func``           shift    relation
-=========  =====  =================  =======  ==========================================
-``clk``    west   900 MHz, 1.111 ns  100 MHz  core clock of every stream port
-``pclk``   south  250 MHz, 4.0 ns    100 MHz  asynchronous to ``clk`` in ``func``, and
-                                              from the same tester source, in phase,
-                                              in shift
-=========  =====  =================  =======  ==========================================
+Both clock trees are built inside the block. The SoC brings each clock to its
+pin and balances that pin as a sink with the insertion delay below. Each
+figure is the mean clock arrival over the clock's registers (SRAMs and clock
+gates left out), each register taken midway between its early and late
+arrival, which is how sign-off's clock check computes it. The ranges cover
+every register of the clock.
+
+=========  =========================  ==================  =========  ============================
+clock      ``func``                   ``shift``           registers  insertion delay, SS / FF (ps)
+=========  =========================  ==================  =========  ============================
+``clk``    900 MHz (1,111 ps)         100 MHz             7,385      mean 484.8 / 294.6, range
+                                                                     433.3 to 542.8 / 263.0 to
+                                                                     338.0
+``pclk``   250 MHz (4,000 ps),        100 MHz, in phase   82 (81     mean 83.2 / 48.8, range 81.7
+           asynchronous to ``clk``    with ``clk``        flops and  to 86.8 / 47.4 to 50.3
+                                                          the scan
+                                                          latch)
+=========  =========================  ==================  =========  ============================
+
+The means are those of sign-off's clock check in the run of ``cbc3bfb``. The
+ranges were measured with OpenSTA as described at the top, and the means of
+that measurement agree with sign-off's to 0.1 ps. The registers on the ports
+arrive close together, as the same measurement shows:
+
+===========================  ===============  ===============
+port registers               SS (ps)          FF (ps)
+===========================  ===============  ===============
+``smp_*`` (16)               460.2 to 462.9   285.6 to 288.3
+``nbr_*`` (26)               473.3 to 476.7   289.4 to 293.0
+``llr_*`` (22)               466.0 to 472.0   302.4 to 308.3
+``apb_*`` (70)               81.7 to 84.7     47.4 to 50.1
+===========================  ===============  ===============
 
 Every crossing between the two clocks lies inside the block and is
 synchronised there, so the SoC needs no phase relation between them in
-``func``. Their ratio does matter in one place. The core holds its reset for
-16 ``clk`` cycles, about four ``pclk`` periods at the planned frequencies, so
-that ``apb_if`` always sees it, and a slower ``pclk`` would need a longer
-hold.
-
-The block's clock tree aims at 30 ps of skew among the port registers and
-about 300 ps of insertion delay from the ``clk`` pin. Both are estimates until
-clock tree synthesis, and the Liberty view then carries the measured insertion
-delay.
+``func``. Their ratio matters in one place. The core holds its reset for 16
+``clk`` cycles, about four ``pclk`` periods at the planned frequencies, so
+that ``apb_if`` always sees it. A much slower ``pclk`` could miss it.
 
 Port budgets
 ------------
 
-A budget is the SoC's share of the clock period outside the block, counted
-from the mean clock arrival at the block's port registers. An input may arrive
-at the pin up to its budget after that clock edge. For an output, the budget
-is the time that the path from the pin to the receiving flop needs, so the
-block delivers the data that much before the next edge. Every stream and APB
-port goes straight to or from a flop inside the block.
+A budget is the SoC's share of the clock period outside the block. It counts
+from the mean clock arrival at the block's registers, not from the clock pin.
+In ``constraints/func.sdc`` each budget names the register whose clock
+arrives nearest to that mean (``at_mean_arrival``), and the budget starts at
+the clock edge as it reaches that register. For example, at SS the ``clk``
+edge reaches the mean 484.8 ps after the ``clk`` pin. A sample with its
+400 ps budget may therefore reach the ``smp_*`` pins up to 884.8 ps after the
+edge at the ``clk`` pin, before OCV. If the SoC clocks the equalizer's output
+flops at the same moment as the block's registers, the equalizer gets its
+full 400 ps from its flop to the pin.
 
 ==================  =====  ==========  ===============  ===========================
 ports               edge   clock       budget (func)    source or sink
@@ -95,27 +169,83 @@ ports               edge   clock       budget (func)    source or sink
                                                         channel
 ``llr_*``           east   ``clk``     450 ps out       LDPC decoder
 ``apb_*``           south  ``pclk``    2.0 ns in, out   APB requester
+``scan_in``,        south  ``clk``     400 ps in,       idle in ``func``
+``scan_out``                           450 ps out
 ==================  =====  ==========  ===============  ===========================
 
-Timing assumes a ``BUFx2_ASAP7_75t_L`` driving each input and a 10 fF load
-on each output. In shift every port has 3.0 ns in and out at 100 MHz.
+For an input, data may arrive at the pin up to its budget after the edge at
+the reference register. For an output, the budget is the time that the path
+from the pin to the receiving flop needs, so the block delivers its data that
+much before the next edge. Every stream and APB port goes straight to or from
+a flop inside the block. Timing assumes a ``BUFx2_ASAP7_75t_L`` driving each
+input and a 10 fF load on each output. In ``shift`` every port has 3.0 ns in
+and out at 100 MHz, against the same kind of reference. ``rst_n`` and
+``presetn`` have no budget. Each reaches only the first stage of its
+synchroniser, within 1,111 ps and with no hold check, so the SoC may drive
+them from any clock.
+
+Hold at the ports
+~~~~~~~~~~~~~~~~~
+
+Every input and output also has a minimum delay of 0 ps against the same
+reference register. This is the hold contract the top must keep at every
+corner: no input changes before the edge reaches the reference register, and
+the block changes no output before it. The table gives the slack that the
+block keeps beyond that contract at its own port registers, with the 8 ps
+hold uncertainty included, as measured with OpenSTA in the way described at
+the top. The top may spend up to this slack, as a minimum input or output
+delay down to minus the slack, but the contract is 0 ps.
+
+=====================  ===  ==============  ==============  ======================================
+ports                  dir  hold, FF (ps)   hold, SS (ps)   worst path at FF
+=====================  ===  ==============  ==============  ======================================
+``smp_*``              in   21.7            73.4            ``smp_data[12]`` to ``smp_data_q[12]``
+``nbr_*``              in   16.3            59.7            ``nbr_valid`` to ``nbr_valid_q``
+``apb_*`` inputs       in   15.7            36.2            ``apb_paddr[3]`` to
+                                                            ``u_apb_if/addr_q[1]``
+``scan_in``            in   7.9             11.2            ``scan_in[1]`` to
+                                                            ``u_bwd/gamma[162]``
+``llr_*``              out  57.8            84.1            from ``u_llr_unit/llr_data[1]``
+``apb_*`` outputs      out  46.0            94.9            from ``u_apb_if/apb_prdata[31]``
+``scan_out``           out  111.0           194.9           to ``scan_out[2]``
+=====================  ===  ==============  ==============  ======================================
+
+The scan inputs keep the least slack (7.9 ps at FF). Inside the block, the
+worst hold slack is 1.2 ps at FF, as listed under "Known weaknesses".
+
+Streams
+-------
 
 Both streams carry a valid flag and no ready signal. The equalizer may leave
-gaps in the sample stream, but the LDPC decoder must take an LLR pair in every
-cycle in which ``llr_valid`` is high. Within a window the LLR pairs leave in
-reverse order, each tagged with its window index in ``llr_window``. A pair's
-LLRs leave within the latency bound of the specification's "Latency" section,
-which is at most 275 cycles for a sector with no gaps.
+gaps in the sample stream, but the LDPC decoder must take an LLR pair in
+every cycle in which ``llr_valid`` is high. Within a window the LLR pairs
+leave in reverse order, each tagged with its window index in ``llr_window``.
+The specification's "Latency" section bounds a pair's latency at 275 cycles
+for a sector with no gaps, under the ceiling of 280. The testbench's
+sustained workload measured 268 cycles and 2.0 bits a cycle in sign-off.
 
-Resets and software
--------------------
+The track buffer sends one beat for each pair of bit positions and marks a
+sector's reference beat with ``nbr_start``. The neighbor stream must lead the
+samples. The marked beat must arrive before the sector's first pair, and each
+pair's beat must arrive between 2 and 253 beats ahead of the pair, as the
+specification's "Neighbor alignment" section defines the lead. At most four
+markers may wait for their sectors. A lead near the middle of the window
+leaves the most room. For example, with ``NBR_OFFSET`` = 0 and the marked
+beat 128 beats ahead of the sector's first pair, either stream can fall about
+125 beats behind the other before any pair goes missing.
+
+Resets
+------
 
 ``rst_n`` resets the core and its configuration, and ``presetn`` resets the
-APB interface only. Each may be asserted at any time and used alone. Both act
-synchronously inside the block, so each clock must run while its reset is
-low, for at least the pulse width in the interface description. The core keeps
-its own reset for 16 ``clk`` cycles after ``rst_n`` rises, and APB transfers
-that meet it complete with ``apb_pslverr``.
+APB interface only. Each may be asserted at any time and used alone. Each is
+taken through a synchroniser and acts synchronously in its own domain, so its
+clock must run while it is low. ``rst_n`` must stay low for at least two
+``clk`` cycles and ``presetn`` for at least two ``pclk`` cycles. The core
+holds its own reset for 16 ``clk`` cycles after ``rst_n`` rises, and APB
+transfers that meet it complete with ``apb_pslverr``. The interface
+description ("Resets" under "Where requests meet") gives the outcome of a
+reset during a transfer or a sector.
 
 At power-up:
 
@@ -129,22 +259,59 @@ At power-up:
    has completed, because beats, markers and pairs are dropped while ``RUN``
    is 0.
 
-Configuration writes are refused with ``apb_pslverr`` while ``BUSY`` is set.
-To reconfigure between sectors, poll ``STATUS`` until ``BUSY`` is 0 and then
-write. A sector can open between the read and the write, so software checks
-``apb_pslverr`` on every write and repeats a refused write once ``BUSY`` is 0
-again. ``CONTROL`` and ``STATUS`` can be written at any time.
+After a core reset the configuration is back at its reset values and must be
+loaded again. After an APB reset alone the core keeps its configuration and
+its streams carry on. The transfer that was in flight may or may not have
+been carried out, so software repeats it.
+
+APB and registers
+-----------------
+
+The completer follows the APB protocol with wait states. It has a 12-bit byte
+address, of which bits ``[1:0]`` are ignored, and 32-bit data. It has no
+``PPROT`` or ``PSTRB``. A refused transfer ends with ``apb_pslverr`` high
+together with ``apb_pready``. The registers lie in the core domain, so every
+transfer crosses to the core and back and takes several ``pclk`` cycles. The
+count depends on the phase of the two clocks and is not specified, so the
+requester must wait for ``apb_pready``. The interface description gives the
+fields in "Registers", the handshake in "APB transfers", and the outcome of
+every collision in "Where requests meet".
+
+=========  ==================  ======  ====================================================
+address    register            access  fields
+=========  ==================  ======  ====================================================
+``0x000``  ``CONTROL``         RW      ``[0]`` ``RUN``
+``0x004``  ``STATUS``          RO/W1C  ``[0]`` ``BUSY``, ``[1]`` ``ACTIVE`` (RO),
+                                       ``[8]`` ``EARLY_START``, ``[9]`` ``STRAY_PAIR``,
+                                       ``[10]`` ``NBR_MISSING``, ``[11]`` ``NBR_ERROR``
+                                       (write 1 to clear)
+``0x008``  ``SECTOR_WINDOWS``  RW      ``[9:0]`` windows in a sector, 1 to 512, reset 32
+``0x00C``  ``NBR_OFFSET``      RW      ``[7:0]`` beats from the marker to the first pair's
+                                       beat
+``0x010``  ``NBR_THRESHOLD``   RW      ``[5:0]`` magnitude below which a neighbor value is
+                                       unreliable
+``0x014``  ``TARGET``          RW      ``[6:0]`` ``g0``, ``[14:8]`` ``g1``, ``[22:16]``
+                                       ``g2``, reset 8, 16, 8
+``0x018``  ``PREDICTOR``       RW      ``[5:0]`` ``p``
+``0x100``  ``TABLE[0..71]``    RW      at ``0x100 + 4 * row``: ``[7:0]`` weight,
+                                       ``[15:8]`` bias, ``[22:16]`` mean shift, reset
+                                       weight 16
+=========  ==================  ======  ====================================================
+
+Fields without a reset value reset to 0. A transfer to an unlisted address
+completes with ``apb_pslverr``, and a read of it returns 0. While ``BUSY`` is
+set, writes to every register other than ``CONTROL`` and ``STATUS`` are
+refused with ``apb_pslverr``. To reconfigure between sectors, software polls
+``STATUS`` until ``BUSY`` is 0 and then writes. A sector can open between the
+read and the write, so software checks ``apb_pslverr`` on every write and
+repeats a refused write once ``BUSY`` is 0 again.
 
 If the sample stream stops in mid-sector, the sector stays open and ``BUSY``
-stays set. Clearing ``RUN`` ends it at its last complete window. The LLRs of
-that window and the ones before it still leave, the partial window is
-dropped, and ``BUSY`` falls once the pairs in flight are gone. ``ACTIVE``
-falls after the last LLR. Software then reconfigures if it needs to, and sets
-``RUN`` again before the next sector. Clearing ``RUN`` also empties the marker
-queue, so the track buffer must send the next sector's marker after ``RUN`` is
-set again.
-
-The ``STATUS`` flags are sticky and are cleared by writing 1 to them:
+stays set. Clearing ``RUN`` ends it at its last complete window, and the
+LLRs of that window and the ones before it still leave. Clearing ``RUN`` also
+empties the marker queue, so the track buffer must send the next sector's
+marker after ``RUN`` is set again. The ``STATUS`` flags and what software does
+about each are:
 
 =================  ==================================================  =========================================
 flag               set when                                            what software does
@@ -158,99 +325,197 @@ flag               set when                                            what soft
                                                                        at a sector boundary
 =================  ==================================================  =========================================
 
-After a core reset the configuration is back at its reset values and must be
-loaded again. After an APB reset alone the core keeps its configuration, and
-the transfer that was in flight may or may not have been carried out, so
-software repeats it.
-
-Neighbor stream
----------------
-
-The track buffer sends one beat for each pair of bit positions, in track
-order, with the four soft values of both neighbor tracks. It marks the beat
-that is the reference of a sector with ``nbr_start``. Pair ``j`` of the
-sector uses beat ``NBR_OFFSET + j`` counted from the marked beat, and the
-marker keeps the pairing right across gaps in either stream.
-
-The neighbor stream must lead the samples. The marked beat must arrive before
-the sector's first pair, and each pair's beat between 2 and 253 beats ahead of
-the pair, as the specification's "Neighbor alignment" defines the lead. At
-most four markers may wait for their sectors. A pair whose lead falls outside
-the window is decoded with unreliable neighbor contexts and sets
-``NBR_MISSING``.
-
-A lead near the middle of the window leaves the most room. For example, with
-``NBR_OFFSET`` = 0 and the marked beat 128 beats ahead of the sector's first
-pair, either stream can fall about 125 beats behind the other before any pair
-goes missing.
-
 Scan
 ----
 
-==============  =====================================================================
-port            use
-==============  =====================================================================
-``scan_en``     shift enable, also the test enable of every clock gate
-``test_mode``   takes both resets straight from their pins, so that the tester
-                controls them
-``scan_in``     eight chain inputs
-``scan_out``    eight chain outputs
-==============  =====================================================================
+The block is signed off in two modes, ``func`` and ``shift``. In ``shift``
+both clock ports run at 100 MHz from one tester source, in phase, and the
+tester holds these pins:
 
-The block has two modes, ``func`` and ``shift``. In ``shift`` both clock
-ports run at 100 MHz from one tester source, in phase. The 7,466 scan flops
-form eight chains of 933 or 934 flops, stitched by placement and then, with
-the clock tree built, ordered inside each chain by clock arrival. Chain 0 starts
-with the 81 ``pclk`` flops, then a lockup latch that is open while ``pclk``
-is low, then ``clk`` flops. The scan flops have only an inverted output, so
-each stage inverts: a bit shifted in at ``scan_in[k]`` leaves ``scan_out[k]``
-inverted once per flop of the chain. The chain order is written by the flow
-with the layout (``scan_chains_cts.txt`` beside the flow's reports).
+==============  =====  ================================================================
+port            shift  use
+==============  =====  ================================================================
+``scan_en``     1      shift enable, also the test enable of every clock gate
+``test_mode``   1      takes both resets straight from their pins
+``rst_n``       1      held high through shift, because a reset would clear the chains
+``presetn``     1      held high through shift, for the same reason
+``scan_in``     data   eight chain inputs
+``scan_out``    data   eight chain outputs
+==============  =====  ================================================================
+
+In ``func`` both ``scan_en`` and ``test_mode`` must be 0.
+
+The 7,466 scan flops form eight chains. Chains 0 and 1 hold 934 flops and
+chains 2 to 7 hold 933. Chain 0 starts with the 81 ``pclk`` flops, then a
+lockup latch (``scan_lockup_pclk``, open while ``pclk`` is low), then ``clk``
+flops, so it tolerates the skew between the two trees. The chains were
+stitched by placement and then ordered by clock arrival once the tree was
+built. The flow writes their order as ``scan_chains_cts.txt`` beside its
+reports. The scan flops have only an inverted output, so each stage inverts.
+A bit shifted in at ``scan_in[k]`` leaves ``scan_out[k]`` after as many
+cycles as the chain has flops, inverted once per flop. The scan shift
+simulation of the final netlist (``make check-scan-final``) passed through all
+eight chains in that run. In sign-off, ``shift`` meets setup at SS with
+4,896 ps of slack and hold at FF with 1.2 ps.
 
 Power
 -----
 
-The supply pins are ``VDD`` and ``VSS`` straps on M9 across the L, the top of
-the block's M8 and M9 mesh. M8 and M9 carry only power, and signals stay on
-M1 to M7. The macros have no power model, so their power is an estimate of
-6 mW for each 64x256 macro and 3 mW for each 128x64 macro, 33 mW in all.
+The supply pins are M9 straps, 24 for ``VDD`` and 24 for ``VSS``, each
+1.6 um wide and running north to south at a pitch of 10.8 um per net. The
+``VSS`` straps start at x = 2.28 um and the ``VDD`` straps at x = 7.68 um
+(left edges). The straps over the arm (x below 157.086 um, 15 ``VSS`` and
+14 ``VDD``) run from y = 1.071 to 162.549 um, and the others from 1.071 to
+80.810 um. They are the top of the block's M8 and M9 mesh. M8 and M9 carry
+only power, and signals stay on M1 to M7.
 
-The static IR limit is 3% per rail for the block and the SoC grid together,
-because their drops add. The block's own grid is designed to use at most half
-of it.
+==========================================  =================================================
+figure (estimate)                           value
+==========================================  =================================================
+power on the sign-off workload              81.5 mW, the testbench's sustained workload in
+                                            ``func`` at TT
+static drop, ``VDD``                        0.61% (4.29 mV of 0.7 V), worst at the neighbor
+                                            SRAM, (25.3, 18.0) um
+static drop, ``VSS``                        0.64% (4.45 mV), worst at forward-metric SRAM
+                                            bank 0, (106.6, 63.6) um
+static drop, flow's vectorless analysis     1.56% ``VDD``, 1.66% ``VSS`` at 217 mW
+==========================================  =================================================
 
-**Not measured yet:** the block's static drop per rail has not been measured.
-This paragraph is to be replaced by the figure from the sign-off IR check,
-and the SoC grid may then use 3% minus that figure.
+The power and the first two drop figures come from sign-off's power and IR
+checks in the run of ``cbc3bfb``. The IR check takes each cell's power from
+the workload and feeds each net at its 24 M9 pin straps with an ideal supply.
+The SRAMs have no power model, and the limits give them 6 mW per 64x256
+macro and 3 mW per 128x64 macro as estimates. The last row is the flow's own
+analysis at its final report, with its extraction and vectorless activity, on
+the third layout before the ECO (``runs/third_layout.rst``). The grid is the
+same in both.
+
+The drop limit is 3% per rail for the block and the SoC grid together,
+because their drops add. The specification splits it into 1.5% for each
+level. At the sign-off workload the block takes 0.64% of the 3% (on ``VSS``),
+which leaves 2.36% for the SoC grid up to the M9 pins. At the flow's
+vectorless 217 mW the block takes 1.66% on ``VSS``, over its half. An SoC
+grid that keeps its own drop at the M9 pins within 1.34% covers both cases.
 
 Hand-off views
 --------------
 
-``make views`` builds these from the final database into ``build/views/``.
+``make views`` builds these from the ECO's final database
+(``6_final.odb`` of the flow variant ``eco``) into ``build/views/``. The rules
+are in ``flow/views.mk``. The views of the run of ``cbc3bfb`` were written
+this way, and the LEF check passed on them.
 
-==============================  ========================================================================
-file                            content
-==============================  ========================================================================
-``tdmr_detector.gds``           the full layout of the L
-``tdmr_detector.lef``           the abstract: the L drawn as two rectangles of obstruction on every
-                                layer, the signal pins and the M9 supply pins, nothing in the notch
-``tdmr_detector_ss.lib``        boundary timing in ``func`` at SS (0.63 V, 100 C)
-``tdmr_detector_ff.lib``        the same at FF (0.77 V, 0 C)
-``func.sdc``, ``shift.sdc``     the constraints of each mode as the block is signed off
-``*_resolved.sdc``              the same with each port budget written as a number, for timing the
-                                netlist without the sign-off command's ``sdc.tcl``
-``tdmr_detector.v``             the final netlist, with scan
-``tdmr_detector.spef``          parasitics extracted from the final layout
-==============================  ========================================================================
+==============================  ======================================================================
+file                            content and how it is made
+==============================  ======================================================================
+``tdmr_detector.gds``           the full layout of the L, a copy of the flow's GDS of the final
+                                database, in which ``fakeram7_64x256`` and ``fakeregfile_128x64``
+                                are empty cells because the kit has no layout for them
+``tdmr_detector.lef``           the abstract, written by OpenROAD's ``write_abstract_lef`` in
+                                ``flow/views_lef.tcl`` with every used layer blocked, each
+                                bounding-box obstruction then replaced by the two rectangles of the
+                                L, and checked by ``flow/views_lef_check.py`` (the L on M1 to M9,
+                                pins and obstructions clear of the notch)
+``tdmr_detector_ss.lib``        the timing model in ``func`` at SS (0.63 V, 100 C), written by
+                                OpenSTA's ``write_timing_model`` in ``flow/views_liberty.tcl`` from
+                                the final database with the flow's SPEF
+``tdmr_detector_ff.lib``        the same at FF (0.77 V, 0 C), in a session of its own
+``tdmr_detector.v``             the final netlist with scan, written by ``flow/views_netlist.tcl``
+                                without physical-only cells (fillers, decaps, taps)
+``tdmr_detector.spef``          a copy of the flow's extraction of the final database (the kit has
+                                one set of extraction rules, so it serves both corners)
+``func.sdc``, ``shift.sdc``     copies of ``constraints/``, as the block is signed off, which
+                                source the sign-off command's ``sdc.tcl``
+``func_resolved.sdc``,          each mode read at SS on the final database with the SPEF and written
+``shift_resolved.sdc``          out again by ``flow/views_sdc.tcl``, so every budget is a plain
+                                number and ``sdc.tcl`` is not needed
+==============================  ======================================================================
 
-The Liberty views are written one corner per session, from the ``func``
-constraints with no driving cell on the clock ports, because the top's own
-tree drives them. Their arcs keep the block's 5% OCV derate, so a top that
-derates the block again counts it twice. Paths through the SRAMs rest on
-their typical-only views and are estimates. ``scan_en`` and ``test_mode``
-are held in ``func``, so they have no arcs. The model's area is the cell area,
-not the area of the L.
+The Liberty views are written from a copy of ``func.sdc`` with no driving
+cell on the clock ports, because the SoC's own tree drives them. Their setup,
+hold and insertion figures carry no OCV, although the constraints that they
+are written from derate the block by 5%. The next section shows how far that
+moves them from the block's own timing, and the top must apply its own OCV
+to them. Paths through the SRAMs rest on their typical-only views and are
+estimates.
+``scan_en`` and ``test_mode`` are held at 0 in ``func``, so they have no
+arcs. The model's area (18,471 um2) is not the area of the L (34,268 um2).
+The resolved constraints still name the reference registers chosen at SS
+(``u_bm_store/wu_word[134]`` for ``clk`` in ``func``,
+``u_apb_if/req_wdata[9]`` for ``pclk``), so they serve to time the netlist
+with the SPEF, not the Liberty model.
 
 The loop-path report (every path from a state-metric register to a
-state-metric register, at SS with OCV) is written by ``make signoff`` with the
-run records in ``runs/``.
+state-metric register, at SS with OCV) is ``runs/loop_paths.txt``, from the
+same run.
+
+Timing model against the block
+------------------------------
+
+The SoC times the block through its Liberty views, so we checked one port of
+each group against the block's own timing at SS and FF. ``make
+views-compare`` (``flow/views_compare.tcl``) reads the model's figures and
+times the final database of the clean build of commit ``cbc3bfb`` in OpenSTA,
+one corner per session, with sign-off's extracted parasitics of that corner
+and ``constraints/func.sdc``. As in the model, setup and hold are counted from
+the rising edge at the block's clock pin, with the input launched at that
+edge. Clock to output is the arrival at the port after that edge with the
+10 fF load of ``func.sdc``. The insertion delay is the earliest and the latest
+clock arrival over the sinks of ``clk``, the SRAMs' clock pins included.
+Where the model has a rise and a fall figure, the larger is given.
+
+=================  ========================  =======  =======  =======  =======
+port               figure (ps)               SS       SS       FF       FF
+                                             model    block    model    block
+=================  ========================  =======  =======  =======  =======
+``smp_data[0]``    setup to ``clk``          -284.5   -264.8   -192.4   -180.0
+``smp_data[0]``    hold to ``clk``            324.4    367.7    219.4    244.1
+``nbr_data[0]``    setup to ``clk``          -298.0   -277.5   -198.9   -186.3
+``nbr_data[0]``    hold to ``clk``            338.6    382.6    225.4    250.3
+``apb_pwdata[0]``  setup to ``pclk``           48.5     36.8     20.0     15.9
+``apb_pwdata[0]``  hold to ``pclk``            -7.8     20.8     -0.2     13.2
+``llr_data[0]``    clock to output, late      610.1    632.9    375.1    391.0
+``llr_data[0]``    clock to output, early     610.1    546.1    375.1    342.6
+``apb_prdata[0]``  clock to output, late      226.2    232.0    120.8    123.6
+``apb_prdata[0]``  clock to output, early     226.2    195.5    120.8    107.2
+``clk``            insertion, early           414.2    403.1    253.1    245.5
+``clk``            insertion, late            591.2    634.3    380.1    406.0
+=================  ========================  =======  =======  =======  =======
+
+The model's setup, hold and insertion figures carry no OCV. The same script,
+run on the same database with the model's own constraints and parasitics and
+with the derates removed, gives exactly these figures at SS. With the derates
+the stream inputs need about 30 ps more setup and hold time, so a top that
+reads the model sees setup and hold at ``smp_*`` and ``nbr_*`` 20 to 44 ps
+easier at SS than the block itself, and 12 to 25 ps easier at FF. Each
+output has a single clock-to-output table, close to the block's late
+arrival, and the top uses it for hold as well. It therefore checks hold at the
+receivers of ``llr_*`` and ``apb_prdata`` against a figure up to 64 ps later
+than the block's early arrival at SS (33 ps at FF). The model leaves out the
+driving cell of the clock ports on purpose, because the SoC's tree drives
+them, and the block's own figures include it. That cell and the difference
+between the flow's extraction, from which the model was written at both
+corners, and sign-off's move the figures by up to about 20 ps more in either
+direction, as at the APB ports. At SS the late insertion delay is set by the
+SRAMs' clock pins. The SRAMs have typical-only timing views, so every figure
+in this table is an estimate.
+
+Known weaknesses
+----------------
+
+None of these fails a check, but the SoC team should know them:
+
+- Hold at FF is met by only 1.2 ps at a scan input inside the block
+  (``u_fwd/metrics_q[54]/SI``) and by 1.7 to 4.3 ps at four SRAM write-data
+  inputs. That is less than the few ps by which a flat top can read a block's
+  hold worse than the block alone. Two trials of delay buffers at these six
+  endpoints in the routing ECO left 62 and 22 routing violations on the SRAM
+  nets and were stopped (``runs/third_layout.rst``).
+- The clock insertion delay at the stream port registers is 460 to 477 ps at
+  SS, against about 300 ps in the specification's clock-tree table.
+- The DRC deck ran on 92 of the die's 459 windows, as sign-off draws them.
+- Sign-off's RTL match rests on 20,000 random cycles for 5 of its 24,071
+  compare points, not on a proof.
+- Three control mutants survive the testbench (``runs/mutants.rst``).
+- Every timing, power and drop figure rests on the SRAMs' typical-only views,
+  so they are estimates.
