@@ -63,7 +63,8 @@
       "+test=run",
       "+test=config",
       "+test=core_reset",
-      "+test=apb_reset"
+      "+test=apb_reset",
+      "+test=apb_reset +core_period_ns=4.0"
     ],
     "timescale": "1ns/1ps"
   },

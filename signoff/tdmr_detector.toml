@@ -104,3 +104,156 @@ input_ns = [0.0, 0.400]
 name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 0.450]
+
+
+# Committed views
+# views/ keeps the release copies that make views writes under
+# build/views/release, and make views-commit refreshes it from the released
+# run. Liberty is compared figure by figure, within 1%.
+[[rebuilt]]
+committed = "views/tdmr_detector.lef"
+built = "build/views/release/tdmr_detector.lef"
+
+[[rebuilt]]
+committed = "views/tdmr_detector_ss.lib"
+built = "build/views/release/tdmr_detector_ss.lib"
+
+[[rebuilt]]
+committed = "views/tdmr_detector_ff.lib"
+built = "build/views/release/tdmr_detector_ff.lib"
+
+[[rebuilt]]
+committed = "views/func_resolved.sdc"
+built = "build/views/release/func_resolved.sdc"
+
+[[rebuilt]]
+committed = "views/shift_resolved.sdc"
+built = "build/views/release/shift_resolved.sdc"
+
+[[rebuilt]]
+committed = "views/loop_paths.txt"
+built = "build/views/release/loop_paths.txt"
+
+[[rebuilt]]
+committed = "views/slvt_share.txt"
+built = "build/views/release/slvt_share.txt"
+
+# Planted faults
+# Each case of the design review that the testbench covers is put back into
+# the RTL by a patch. R8 to R10 have no bench case. R8 is the memory plan at
+# 16 states, which the RTL cannot be built for. R9 is the placement of the
+# SRAMs, planted below in the floorplan check. R10 is the drop of the SoC grid
+# on top of the block's, which only a new grid and the ir check can show.
+[[fault]]
+patch = "tests/cases/faults/r01_follow_job_waits_for_input.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/r02_slot_by_index_in_sector.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/r03_read_pointer_follows_beats.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/r04_forward_read_at_llr_unit.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/r05_gates_without_reset.patch"
+fails = "bench"
+
+[[fault]]
+name = "r05_four_state"
+patch = "tests/cases/faults/r05_gates_without_reset.patch"
+command = "tests/four_state/run.sh rtl build/four_state/fault"
+says = "FOUR-STATE FAIL"
+
+[[fault]]
+patch = "tests/cases/faults/r06_request_after_core_reset.patch"
+fails = "bench"
+
+# At 1.111 ns the core takes the held access within three core cycles of the
+# request, before the pclk edge at which presetn could clear it. The second
+# apb_reset run, with clk at 4.0 ns, shows this fault.
+[[fault]]
+patch = "tests/cases/faults/r06_held_access_cleared.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/r07_read_ahead_of_beats.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/r11_anchor_at_newest_beat.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/r12_run_does_not_end_sector.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/r12_sector_windows_reset_zero.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/r13_last_job_at_completion.patch"
+fails = "bench"
+
+# Own layout checks, on the results of make signoff
+# Floorplan check on the placed database
+[[fault]]
+name = "floorplan_bad_inputs"
+build = "BAD_DIR=build/flow/fault_floorplan PLACED_DB=build/flow/orfs/results/asap7/tdmr_detector/base/3_place.odb openroad -no_init -no_splash -threads 1 -exit tests/cases/floorplan_bad/make_bad_inputs.tcl && cp build/flow/fault_floorplan/placed.odb build/flow/orfs/results/asap7/tdmr_detector/base/3_place.odb && cp build/flow/fault_floorplan/config.mk flow/config.mk"
+command = "CHECK_DB=build/flow/orfs/results/asap7/tdmr_detector/base/3_place.odb openroad -no_init -no_splash -threads 1 -exit flow/check_floorplan.tcl"
+says = "pin llr_valid lies on the notch or its edges"
+needs = ["build/flow/orfs/results/asap7/tdmr_detector/base/3_place.odb"]
+
+[[fault]]
+name = "r09_macro_in_channel"
+build = "SOURCE_DB=build/flow/orfs/results/asap7/tdmr_detector/base/3_place.odb openroad -no_init -no_splash -threads 1 -exit tests/cases/faults/macro_in_channel.tcl"
+command = "CHECK_DB=build/flow/orfs/results/asap7/tdmr_detector/base/3_place.odb openroad -no_init -no_splash -threads 1 -exit flow/check_floorplan.tcl"
+says = "stands in the channel of"
+needs = ["build/flow/orfs/results/asap7/tdmr_detector/base/3_place.odb"]
+
+# Checks of the final database and netlist
+[[fault]]
+name = "pins_final"
+build = "BAD_DIR=build/flow/fault_pins SOURCE_DB=build/flow/orfs/results/asap7/tdmr_detector/eco/6_final.odb openroad -no_init -no_splash -threads 1 -exit tests/cases/layout_bad/make_pins_bad.tcl && mv build/flow/fault_pins/pins.odb build/flow/orfs/results/asap7/tdmr_detector/eco/6_final.odb"
+command = "CHECK_DB=build/flow/orfs/results/asap7/tdmr_detector/eco/6_final.odb openroad -no_init -no_splash -threads 1 -exit flow/check_pins.tcl"
+says = "port test_mode has 0 pins, not 1"
+needs = ["build/flow/orfs/results/asap7/tdmr_detector/eco/6_final.odb"]
+release = true
+
+[[fault]]
+name = "slvt_share"
+build = "BAD_DIR=build/flow/fault_slvt SOURCE_DB=build/flow/orfs/results/asap7/tdmr_detector/eco/6_final.odb openroad -no_init -no_splash -threads 1 -exit tests/cases/layout_bad/make_slvt_bad.tcl && mv build/flow/fault_slvt/slvt.odb build/flow/orfs/results/asap7/tdmr_detector/eco/6_final.odb"
+command = "CHECK_DB=build/flow/orfs/results/asap7/tdmr_detector/eco/6_final.odb openroad -no_init -no_splash -threads 1 -exit flow/check_slvt.tcl"
+says = "SLVT share 40.00%"
+needs = ["build/flow/orfs/results/asap7/tdmr_detector/eco/6_final.odb"]
+release = true
+
+[[fault]]
+name = "port_clocks"
+build = "BAD_DIR=build/flow/fault_clock SOURCE_DB=build/flow/orfs/results/asap7/tdmr_detector/eco/6_final.odb openroad -no_init -no_splash -threads 1 -exit tests/cases/layout_bad/make_clock_bad.tcl && mv build/flow/fault_clock/clock.odb build/flow/orfs/results/asap7/tdmr_detector/eco/6_final.odb"
+command = "CHECK_DB=build/flow/orfs/results/asap7/tdmr_detector/eco/6_final.odb SPEF=build/flow/orfs/results/asap7/tdmr_detector/eco/6_final.spef CORNER=SS MODE=func openroad -no_init -no_splash -threads 1 -exit flow/check_port_clocks.tcl"
+says = "of 16 smp registers have no clock buffer before them"
+needs = ["build/flow/orfs/results/asap7/tdmr_detector/eco/6_final.odb", "build/flow/orfs/results/asap7/tdmr_detector/eco/6_final.spef"]
+release = true
+
+[[fault]]
+name = "loop_paths"
+build = "cat tests/cases/loop_bad/false_path.sdc >> constraints/func.sdc"
+command = "LOOP_DB=build/flow/orfs/results/asap7/tdmr_detector/eco/6_final.odb LOOP_SPEF=build/flow/orfs/results/asap7/tdmr_detector/eco/6_final.spef openroad -no_init -no_splash -threads 1 -exit flow/loop_paths.tcl"
+says = "FAIL loop_u_fwd:"
+needs = ["build/flow/orfs/results/asap7/tdmr_detector/eco/6_final.odb", "build/flow/orfs/results/asap7/tdmr_detector/eco/6_final.spef"]
+release = true
+
+[[fault]]
+name = "scan_final"
+build = "python3 tests/cases/scan_bad/make_bad_netlist.py build/flow/orfs/results/asap7/tdmr_detector/eco/6_final.v build/flow/reports/scan_chains_cts.txt build/scan/fault/bad.v && cp build/scan/fault/bad.v build/flow/orfs/results/asap7/tdmr_detector/eco/6_final.v"
+command = "python3 tests/scan/run.py build/flow/orfs/results/asap7/tdmr_detector/eco/6_final.v build/flow/reports/scan_chains_cts.txt build/scan/final"
+says = "FAIL chain 1 length"
+needs = ["build/flow/orfs/results/asap7/tdmr_detector/eco/6_final.v"]
+release = true

@@ -117,11 +117,16 @@ module tdmr_tb;
   endtask
 
   // core clock from +period_ns
+  // +core_period_ns overrides it, because sign-off appends +period_ns to
+  // every run.
   initial begin : core_clock
     real period_ns;
     period_ns = 1.111;
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       $display("note: no +period_ns, clk runs at %0.3f ns", period_ns);
+    end
+    if ($value$plusargs("core_period_ns=%f", period_ns)) begin
+      $display("note: clk runs at %0.3f ns from +core_period_ns", period_ns);
     end
     core_period_ps = $rtoi(period_ns * 1000.0 + 0.5);
     forever begin
