@@ -346,6 +346,12 @@ loop-paths:
 	LOOP_DB=$(FINAL_DB) LOOP_SPEF=$(FINAL_SPEF) $(RUN_OPENROAD) flow/loop_paths.tcl \
 	  | tee $(FLOW_REPORTS)/loop_paths.txt
 
+# Clock arrival by sink group at SS, from the clock pin
+.PHONY: clock-latency
+clock-latency:
+	LATENCY_CORNER=SS LATENCY_DB=$(FINAL_DB) LATENCY_SPEF=$(FINAL_SPEF) \
+	  $(RUN_OPENROAD) flow/clock_latency.tcl | tee $(FLOW_REPORTS)/clock_latency.txt
+
 # The loop report must reject the same database with a false path on one
 # loop register.
 loop-paths-test:

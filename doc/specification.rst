@@ -625,6 +625,68 @@ cells by soft blockages. So BM1 stands 25 um east of BM0, and BM3 25 um east
 of BM2, and the pins escape within the channel rather than over the
 neighbouring macro.
 
+Where the units landed
+~~~~~~~~~~~~~~~~~~~~~~
+
+The figures come from the routed database after the ECO in the clean build of
+commit ``cbc3bfb`` (the third layout), drawn and measured by ``make floorplan-report``
+(``runs/units.png``, ``runs/units.txt`` and ``runs/bm_word_wires.txt``). The
+seven macros are placed exactly as the floorplan intends. The same is true for
+the units that follow their pins: ``bmu`` with its table registers in the west,
+``nbr_delay`` in the south-west corner, ``apb_if`` in the middle of the south
+edge and ``llr_unit`` at the east end of the bar. The recursions do not gather
+at the inside corner of the notch. The warm-up recursion is placed under BM0
+and BM1, close to the plan. The backward recursion went to the south edge under
+BM2, beside ``llr_unit``, and the forward recursion went to the north-west end
+of the arm, beside ``bmu``. In the RTL the forward recursion takes the
+branch-metric word from ``bmu`` before it is stored, and the LLR unit takes its
+gammas from the backward recursion. No SRAM read data reaches either of them,
+so nothing pulls them toward the macros. The two read selectors of ``bm_store``
+are placed with their consumers. The ``wu_word`` registers sit inside the
+warm-up recursion and the ``bw_word`` registers beside the backward recursion,
+so every SRAM word must cross the core to reach the farther register bank. The
+longest routed path from an SRAM pin to its selector register is 388 um (BM0 to
+``bw_word``) and 279 um (BM3 to ``wu_word``), against 65 um from BM1 to
+``wu_word``. From the registers the word then reaches its recursion within
+80 um. For example, a bit from BM3 to the backward recursion runs 293 um of
+routed wire, although its SRAM pin and its first cell in ``u_bwd`` are only
+31 um apart. The ranges below hold the middle 80% of each unit's cell centres
+(10th to 90th percentile), in um from the die's south-west corner. The inside
+corner of the notch is at (157.1, 81.8) and the core's corner is at
+(156.0, 80.7).
+
+=====================  ===========================  ==================================  ====================================
+instance               plan                         placed                              against the plan
+=====================  ===========================  ==================================  ====================================
+``u_bmu``              west part of the bar and     x 9.5 to 107.3, y 19.8 to 100.0     as planned
+                       the arm
+``u_cfg_regs``         table registers beside the   x 41.4 to 78.2, y 7.4 to 63.3       as planned, in the south-west of
+                       metric lanes of ``bmu``                                          ``u_bmu``
+``u_nbr_delay``        south-west corner, at the    macro at (21.1, 1.1), cells         as planned
+                       ``nbr_*`` pins               x 31.9 to 47.1, y 4.5 to 15.5
+BM0, BM1               arm, against the notch's     origins (64.5, 115.7) and           as planned, BM1 east edge at the
+                       west edge                    (122.7, 115.7)                      core's corner
+BM2, BM3               bar, under the notch's       origins (169.2, 33.9) and           as planned, tops at the corner
+                       south edge                   (227.4, 33.9)                       level, BM3 flush with the east edge
+``u_warmup``           below and left of the        x 91.3 to 148.3, y 84.9 to 105.2    close, under BM0 and BM1
+                       inside corner
+``u_bwd``              below and left of the        x 127.3 to 214.8, y 10.7 to 28.8    moved to the south edge under BM2,
+                       inside corner                                                    50 to 70 um below the corner
+``u_fwd``              below and left of the        x 9.0 to 56.0, y 101.1 to 133.0     moved to the north-west end of the
+                       inside corner                                                    arm, 100 to 150 um west of the corner
+``u_alpha_store``      below and left of the        macros at (102.4, 47.1) and         macros as planned, cells spread
+                       inside corner                (130.8, 47.1), cells x 35.7 to      west toward ``u_fwd``
+                                                    142.1, y 46.0 to 96.0
+read selectors         below and left of the        ``wu_word`` x 96.3 to 143.9,        each placed with its recursion
+(``u_bm_store``)       inside corner                y 87.3 to 110.3, ``bw_word``
+                                                    x 124.9 to 193.8, y 29.3 to 39.3
+``u_llr_unit``         east end of the bar, at the  x 160.6 to 234.4, y 4.2 to 20.7     as planned
+                       ``llr_*`` pins
+``u_apb_if``           middle of the south edge,    x 78.6 to 127.8, y 1.5 to 5.5       as planned
+                       at the ``apb_*`` pins
+``u_window_ctrl``      not placed by the plan       x 86.6 to 154.1, y 10.7 to 81.7     between the recursions
+=====================  ===========================  ==================================  ====================================
+
 Pins
 ~~~~
 
@@ -645,11 +707,19 @@ Clocking
 
 ``clk`` enters on the west edge. A root buffer near the pin drives a trunk to
 the middle of the lower bar, and the tree spreads from there to the 7,385
-``clk`` flops, the 101 clock gates and the ten clock pins of the seven macros. The SRAM
-clock pins are taken off the net before clock tree synthesis and joined to the
-register tree afterwards, so that they are balanced with their flops. Clock
-wires are estimated on M5, and every clock buffer is LVT. The tree builder
-balances each branch to the latest one, which leaves the stream port
+``clk`` flops, the 101 clock gates and the ten clock pins of the seven macros.
+The trunk's root and end are found from the ``clk`` pin and the die outline.
+The clock gates are sized by the registers they clock (ICGx4 above 64
+registers, ICGx2 below) before the tree is built. The SRAM clock pins are
+taken off the net before clock tree synthesis and joined to the register
+tree afterwards, each through a clock buffer of its own. For the
+branch-metric and forward-metric SRAMs that buffer hangs from the point of
+the tree that clocks the SRAM 20 ps ahead of the median register driving its
+inputs. The SRAM's 50 ps hold on its write data is then met with few
+buffers, and its write paths keep their setup margin. The neighbor-delay
+SRAM, whose write paths have less setup slack, hangs from the nearest
+register leaf. Clock wires are estimated on M5, and every clock buffer is
+LVT. The tree builder balances each branch to the latest one, which leaves the stream port
 registers later than the mean arrival that the port budgets count from. Once
 the tree is built, each group of ``smp``, ``nbr`` and ``llr`` registers that
 shares a clock gate therefore gets a clock buffer of its own, fed from the

@@ -97,6 +97,12 @@ export PRE_CTS_TCL            = $(FLOW_INPUTS)/flow/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_INPUTS)/flow/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+# Each branch-metric and forward-metric SRAM is clocked this much (ps, SS)
+# ahead of the median register that drives its inputs (flow/cts_post.tcl).
+# Clocked 90 to 160 ps after those registers, as in the third layout, their
+# 50 ps hold needed seven buffers on each write-data input; their write
+# paths had 232 ps or more of setup slack at SS.
+export SRAM_CLOCK_LEAD        = 20
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2
@@ -108,6 +114,14 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_INPUTS)/flow/grt_pre.tcl
 # overflow; another run stopped with 15 overflowing edges after the stock 30
 # rounds. At the stock capacity 6 rounds served; the 60 leave room.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 5 -verbose
+# The stage's repair leaves every hold endpoint at its margin on the global
+# route's estimate. In the third layout the worst of them, a scan input at
+# +15.0 ps after that repair, came out at +1.2 ps at FF once routed and
+# extracted, so this stage repairs hold with a wider margin (ps) than the
+# tree's stage does (flow/grt_pre.tcl). A margin of 30 ps put 7,347
+# endpoints under repair, nearly one for each scan flop, and the repair had
+# reached +8.7 ps after 80 rounds when it was stopped.
+export GRT_HOLD_SLACK_MARGIN = 20
 
 # Detailed routing
 # On the second layout the router took 4.5 hours to reach 98 violations in
@@ -147,13 +161,14 @@ $(FLOW_RESULTS)/1_1_yosys_canonicalize.rtlil: $(FLOW_INPUTS)/synth.settings
 $(FLOW_RESULTS)/2_1_floorplan.odb: $(FLOW_INPUTS)/floorplan.settings \
   $(FLOW_INPUTS)/flow/outline.tcl $(FLOW_INPUTS)/flow/pins.tcl $(FLOW_INPUTS)/flow/scan_swap.tcl
 $(FLOW_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_INPUTS)/flow/outline.tcl
-$(call stage_settings,cts,SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN SKIP_CTS_REPAIR_TIMING CTS_BUF_LIST)
-$(call stage_settings,grt,GLOBAL_ROUTE_ARGS SLEW_MARGIN)
+$(call stage_settings,cts,SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN SKIP_CTS_REPAIR_TIMING CTS_BUF_LIST \
+  SRAM_CLOCK_LEAD)
+$(call stage_settings,grt,GLOBAL_ROUTE_ARGS SLEW_MARGIN GRT_HOLD_SLACK_MARGIN)
 $(call stage_settings,route,DETAILED_ROUTE_END_ITERATION)
 $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_INPUTS)/place.settings $(FLOW_INPUTS)/flow/scan_stitch.tcl
 $(FLOW_RESULTS)/4_1_cts.odb: $(FLOW_INPUTS)/cts.settings \
   $(FLOW_INPUTS)/flow/cts_pre.tcl $(FLOW_INPUTS)/flow/cts_post.tcl $(FLOW_INPUTS)/flow/scan_restitch.tcl \
-  $(FLOW_INPUTS)/flow/port_clocks.tcl
-$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_INPUTS)/grt.settings
+  $(FLOW_INPUTS)/flow/port_clocks.tcl $(FLOW_INPUTS)/flow/outline.tcl
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_INPUTS)/grt.settings $(FLOW_INPUTS)/flow/grt_pre.tcl
 $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_INPUTS)/route.settings
 $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)/6_report.log: $(FLOW_INPUTS)/flow/final_pre.tcl $(FLOW_INPUTS)/flow/layer_rc.tcl

@@ -31,3 +31,8 @@ if {[info commands ::tdmr_detailed_placement_stock] eq ""} {
     uplevel 1 [list ::tdmr_detailed_placement_stock {*}$args]
   }
 }
+
+# Hold margin of this stage
+# The stage's repair_timing reads the margin from the environment when it
+# runs, after this hook.
+set ::env(HOLD_SLACK_MARGIN) $::env(GRT_HOLD_SLACK_MARGIN)
