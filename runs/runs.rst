@@ -31,6 +31,8 @@ layout 3, second ECO           sign-off            +6.3        0         +1.1   
 layout 3, routing ECO          sign-off            +6.4        0         +1.2       0         0      --
 layout 3, buffers at drivers   ECO detailed route  --          --        --         --        62     --
 layout 3, buffers near pins    ECO detailed route  --          --        --         --        22     --
+layout 4, clock tree           clock tree          +25.1       0         +14.2      --        --     --
+layout 4, global route         detailed route      +25.0       0         +20.0      0         --     --
 =============================  ==================  ==========  ========  =========  ========  =====  ==========
 
 Placement 1 ran on the RTL before the target terms were pipelined, and
@@ -88,3 +90,11 @@ its sign-off run passed (SIGNOFF PASS, ``signoff.rst``).
 trials of hold buffers in the routing ECO, stopped with the detailed
 router's violations that the DRC column gives (``third_layout.rst``).
 
+
+Layout 4 is the run of ``fourth_layout.rst``, on commit "Clock the
+branch-metric and forward-metric SRAMs 20 ps ahead of the registers that
+write them, size the clock gates, and repair hold to 20 ps at global
+route", restarted from layout 3's placement in the working tree. Its clock
+gates are sized by their registers, its SRAMs are clocked from the tree
+point nearest their write registers' median arrival, and its global route
+repairs hold to 20 ps.

@@ -7,19 +7,29 @@ values of both adjacent tracks into account. It takes two equalized samples a
 cycle and sends two 6-bit LLRs a cycle to the LDPC decoder, at 900 MHz on
 ASAP7, as one flat hard macro with seven SRAMs for an L-shaped slot.
 
-The design is **signed off**: `make signoff` of commit `cbc3bfb` in a clean
-checkout ended in SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt,
-levels, faults and record had nothing to judge), with the project's own
-checks and the hand-off views passing beside it ("10 passed, 0 failed"),
-and with the same figures as the run of commit `6190c5e` before it
-([runs/signoff.rst](runs/signoff.rst)). The RTL is frozen. The layout is the
-third one, run from a clean checkout of commit `abd7f26` through scan, the
-clock tree, global and detailed routing to the GDS; the ECO of `make eco`
-then swaps 42 cells' threshold voltage for setup and hold and lets the
+The signed-off database is that of commit `cbc3bfb`: `make signoff` of it
+in a clean checkout ended in SIGNOFF PASS (28 checks passed; frozen,
+antenna, rebuilt, levels, faults and record had nothing to judge), with the
+project's own checks and the hand-off views passing beside it ("10 passed,
+0 failed"), and with the same figures as the run of commit `6190c5e` before
+it ([runs/signoff.rst](runs/signoff.rst)). The RTL is frozen. That layout is
+the third one, run from a clean checkout of commit `abd7f26` through scan,
+the clock tree, global and detailed routing to the GDS; the ECO of `make
+eco` then swaps 42 cells' threshold voltage for setup and hold and lets the
 detailed router repair the one violation that the flow's router left
 ([runs/third_layout.rst](runs/third_layout.rst)). The release bars
-(`signoff run --release`) pass on the same database: SIGNOFF PASS, 29 checks
-passed, the record check among them.
+(`signoff run --release`) passed on the same database: SIGNOFF PASS, 29
+checks passed, the record check among them.
+
+The commits after `cbc3bfb` have not been through `make signoff`. They
+change the clock tree to win hold margin where its causes are, and the
+fourth layout, run from the third one's placement, is recorded in
+[runs/fourth_layout.rst](runs/fourth_layout.rst) (global route met with no overflow, setup +25.0 ps and hold +20.0 ps on its estimates). They
+also add the die area to the locked limits as a goal (42,835 um2 at most;
+the outline's 42,833 um2 is unchanged), planted faults for the design
+review's cases, committed views in `views/`, a floorplan report by unit
+([runs/units.png](runs/units.png)) and rewritten integration notes
+([doc/integration.rst](doc/integration.rst)).
 
 ![Routed layout of the third layout, clock nets drawn](runs/layout.png)
 
@@ -38,11 +48,13 @@ are estimates.
 |---|---|---|---|
 | throughput | 2 bits a cycle | 2.0 | bench `test=workload` in sign-off |
 | latency, gap-free | at most 280 cycles | 268 | bench `test=workload` in sign-off |
-| bench runs against the model | all pass | 10 of 10 | sign-off `bench` |
+| bench runs against the model | all pass | 10 of 10; 11 of 11 with the APB reset run at 4.0 ns added after `cbc3bfb` | sign-off `bench` |
+| design review cases planted as faults | each caught | 15 of 15, 5 more at a release (after `cbc3bfb`) | `signoff run --only faults` |
 | mutants caught, all / control | 85% / 70% | 100% / 85% | [runs/mutants.rst](runs/mutants.rst) |
 | coverage, lines / branches | 90% / 90% | 99.5% / 99.1% | [runs/mutants.rst](runs/mutants.rst) |
 | cells at synthesis | plan 49,000, ceiling 98,000 | 83,428 | sign-off `size` |
 | utilization of the L at the floorplan | 54% | 53.97% | `make floorplan` |
+| die area (bounding box) | at most 42,835 um2 | 42,833 um2 (261.792 x 163.620 um) | `make floorplan` |
 | scan | 8 chains, balanced | 8 chains of 933 or 934 flops; 7,466 flops flushed in simulation of the final netlist | `make check-scan-final` |
 | skew among the stream port registers | 30 ps | 16.5 ps at SS, 22.7 ps at FF on the routed design; sign-off's port skew over all port registers passes | `make check-layout`, sign-off `clocks` |
 | setup at SS, func | 0 ps | +6.4 ps after the ECO; -9.8 ps (4 endpoints) before it; +25.4 ps at global route | [runs/signoff.rst](runs/signoff.rst) |
@@ -62,7 +74,8 @@ are estimates.
 
 Closed: the specification and interface description, the review of the plan
 ([doc/design_review.rst](doc/design_review.rst)), the bit-exact model, every
-RTL unit at full size, the testbench with its ten runs, mutants and coverage,
+RTL unit at full size, the testbench with its eleven runs, mutants and coverage,
+the design review's cases planted as faults that the bench must catch,
 the four-state reset check, constraints for `func` and `shift`, RTL freeze
 (see the specification), scan stitching with its shift simulation on the
 final netlist, the clock tree with the stream port registers within 30 ps of
@@ -78,8 +91,11 @@ passes, function, equivalence, RTL match, gate-level simulation, structure,
 crossings, placement, macros, grid, power, static drop, LVS, DRC, routing,
 clocks, electrical, corners, parasitics, constraints and slack among them.
 
-Open: nothing on [signoff/pending](signoff/pending). The release bars of
-`signoff run --release` pass ([runs/signoff.rst](runs/signoff.rst)).
+Open: [signoff/pending](signoff/pending) holds one item, `rebuilt`:
+`views/` keeps the views of the `cbc3bfb` database, and the changed clock
+tree gives other ones, so they are refreshed (`make views-commit`) from the
+next `make signoff`. That run, of the fourth layout, has not been made, and
+release 1.0 waits for it.
 
 Known weaknesses, not failures of any check:
 
@@ -96,7 +112,17 @@ Known weaknesses, not failures of any check:
   compare points, not on a proof;
 - three control mutants survive the bench ([runs/mutants.rst](runs/mutants.rst));
 - every timing, power and drop figure rests on the SRAMs' typical-only
-  views, so they are estimates.
+  views, so they are estimates;
+- the Liberty models' setup, hold and insertion figures carry no OCV, and
+  each output has one clock-to-output table, so a top that times the block
+  through them sees the stream inputs 20 to 44 ps easier at SS than the
+  block itself (`make views-compare`, [doc/integration.rst](doc/integration.rst));
+- the GDS holds the two SRAM masters as empty cells, because the kit has no
+  layout for them;
+- the worst setup path of the third layout runs from the warm-up recursion
+  through the backward recursion's metric select into the LLR unit, across
+  units placed about 120 um apart ([runs/units.txt](runs/units.txt)), and
+  closes only after the ECO's threshold swaps.
 
 ## Using it
 
@@ -111,8 +137,11 @@ Yosys, Verilator, Icarus Verilog and Python 3.
 | `make layout` | the flow to GDS, the ECO (`make eco`), and the files that sign-off reads in `build/tdmr_detector/` |
 | `make eco` | the ECO on the routed database (`flow/eco.tcl`, `flow/eco_apply.tcl`): threshold swaps for setup, and of the SRAMs' own clock buffers for hold, then the flow's final report and GDS of the result, in the flow variant `eco` |
 | `make signoff` | `make layout`, then `signoff run` with `--record`, the own checks of the final database and netlist, the loop-path report, the ECO check's bad input, the four-state check and the hand-off views (about 4 hours on 14 threads from a clean checkout) |
-| `make views` | the hand-off views in `build/views/`: GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC |
+| `make views` | the hand-off views in `build/views/`: GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC, and headed copies of the committed ones in `build/views/release/` |
 | `make four-state` | the four-state reset check in Icarus |
+| `make views-commit`, `make views-compare` | copy the release views into `views/`; compare the Liberty models with the block's own timing at SS and FF |
+| `make floorplan-report` | the placement picture and cell table by unit, and the branch-metric word's routed wires, of the final database |
+| `make clock-latency` | the clock arrival at SS by sink group (ungated flops, clock gates, gated flops by unit, SRAM clock pins) |
 
 ## Layout of the repository
 
