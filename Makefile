@@ -363,21 +363,27 @@ loop-paths-test:
 	  { echo "the loop report failed the bad input for another reason"; exit 1; }
 	@echo "the loop report rejected the false path"
 
-SIGNOFF_STEPS := signoff-run check-scan-final check-layout check-layout-test loop-paths \
-  loop-paths-test eco-test eco-route-test four-state views
+# The hand-off views come first, since the sign-off run's rebuilt check reads
+# them and check-layout shares the SLVT report with them. The other steps
+# only read the final database and write files of their own, so they run
+# side by side, each into its own log; the logs are printed in the order
+# below once all have ended.
+SIGNOFF_FIRST    := views
+SIGNOFF_PARALLEL := signoff-run check-scan-final check-layout check-layout-test loop-paths \
+  loop-paths-test eco-test eco-route-test four-state
+SIGNOFF_STEPS    := $(SIGNOFF_FIRST) $(SIGNOFF_PARALLEL)
+STEP_LOGS        := $(FLOW_BUILD)/signoff_steps
 signoff: layout
 	@mkdir -p $(FLOW_REPORTS)
-	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "== $$step FAILED"; fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	@MAKE="$(MAKE)" flow/signoff_steps.sh $(STEP_LOGS) "$(SIGNOFF_FIRST)" "$(SIGNOFF_PARALLEL)"
+
+# The step runner must count a failing and a missing step as failed.
+.PHONY: signoff-steps-test
+signoff-steps-test:
+	tests/cases/signoff_steps/run.sh build/signoff_steps_test
 
 # The README's test command
-CI_STEPS := model-test function four-state four-state-test views-test flow-ci early
+CI_STEPS := model-test function four-state four-state-test views-test signoff-steps-test release-notes-test flow-ci early
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -387,3 +393,6 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Release bars and release notes
+include flow/release.mk

@@ -132,11 +132,12 @@ Yosys, Verilator, Icarus Verilog and Python 3.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, bench with mutants and coverage, the four-state reset check, the LEF check's bad input, the flow through global placement with the own floorplan check, the scan shift simulation and their bad inputs, and the early sign-off run (20 to 31 minutes on 4 or 5 threads on a clean clone, beside a flow run; it ends with a line `N passed, N failed`) |
+| `make ci` | the test command: model tests, bench with mutants and coverage, the four-state reset check, the LEF check's bad input, the bad inputs of the sign-off step runner and of the release notes, the flow through global placement with the own floorplan check, the scan shift simulation and their bad inputs, and the early sign-off run (20 to 31 minutes on 4 or 5 threads on a clean clone, beside a flow run; it ends with a line `N passed, N failed`) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route` | the flow's stages, each saving its database |
 | `make layout` | the flow to GDS, the ECO (`make eco`), and the files that sign-off reads in `build/tdmr_detector/` |
 | `make eco` | the ECO on the routed database (`flow/eco.tcl`, `flow/eco_apply.tcl`): threshold swaps for setup, and of the SRAMs' own clock buffers for hold, then the flow's final report and GDS of the result, in the flow variant `eco` |
-| `make signoff` | `make layout`, then `signoff run` with `--record`, the own checks of the final database and netlist, the loop-path report, the ECO check's bad input, the four-state check and the hand-off views (about 4 hours on 14 threads from a clean checkout) |
+| `make signoff` | `make layout`, then the hand-off views, and then side by side `signoff run` with `--record`, the own checks of the final database and netlist, the loop-path report, the ECO checks' bad inputs and the four-state check, each into its own log under `build/flow/signoff_steps/` (`flow/signoff_steps.sh`; about 4 hours on 14 threads from a clean checkout for the third layout, run with the steps one after another) |
+| `make release-run`, `make release-notes` | `signoff run --release` on the database that `make signoff` built; `doc/release_notes.rst` from `flow/release_notes.in.rst`, both runs' reports, the views' sizes and SHA-256, `signoff/pending` and the README's table and open items |
 | `make views` | the hand-off views in `build/views/`: GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC, and headed copies of the committed ones in `build/views/release/` |
 | `make four-state` | the four-state reset check in Icarus |
 | `make views-commit`, `make views-compare` | copy the release views into `views/`; compare the Liberty models with the block's own timing at SS and FF |
