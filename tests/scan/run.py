@@ -18,6 +18,7 @@ LIBERTY_GROUPS = ("AO", "INVBUF", "OA", "SEQ", "SIMPLE")
 LIBERTY_VTS = ("LVT", "SLVT")
 HERE = Path(__file__).resolve().parent
 ICG_MODEL = HERE.parent / "four_state" / "icgx1_model.v"
+ICG_SIZED_MODELS = HERE / "icg_sized_models.v"
 MACRO_STUBS = HERE / "macro_stubs.v"
 TESTBENCH = HERE / "scan_tb.sv"
 GROUPS = ((0, 1, 2, 3), (4, 5, 6, 7))
@@ -241,7 +242,7 @@ def start_models(tools, used, build):
 
 def load_models(netlist, build):
     models = {}
-    for source in (build / "cells.v", ICG_MODEL, MACRO_STUBS):
+    for source in (build / "cells.v", ICG_MODEL, ICG_SIZED_MODELS, MACRO_STUBS):
         if not source.exists():
             raise SetupError(f"no {source}")
         for module, model in module_ports(source.read_text()).items():
@@ -416,7 +417,7 @@ def main():
     latches = sorted(cell for cell in cells if cell.startswith(("DLL", "DHL")))
     icgs = sorted(cell for cell in cells if cell.startswith("ICG"))
     text = f"{len(cells)} cell types, {len(cells) - len(physical)} modelled"
-    text += f" (latch {', '.join(latches) or 'none'}, clock gate {', '.join(icgs) or 'none'} from {ICG_MODEL.name})"
+    text += f" (latch {', '.join(latches) or 'none'}, clock gate {', '.join(icgs) or 'none'} from {ICG_MODEL.name} and {ICG_SIZED_MODELS.name})"
     if physical:
         text += "; without pins: " + ", ".join(f"{cell} x{count}" for cell, count in sorted(physical.items()))
     if missing:
@@ -444,7 +445,7 @@ def main():
     try:
         modelled = time.monotonic()
         tools.run(["iverilog", "-g2012", "-o", str(simulation), "-s", "scan_tb",
-                   str(build / "cells.v"), str(build / "physical_cells.v"), str(ICG_MODEL), str(MACRO_STUBS),
+                   str(build / "cells.v"), str(build / "physical_cells.v"), str(ICG_MODEL), str(ICG_SIZED_MODELS), str(MACRO_STUBS),
                    str(TESTBENCH), str(netlist_path)], build / "iverilog.log")
         simulated = time.monotonic()
         for group in GROUPS:
