@@ -175,3 +175,58 @@ fewer levels on the way to the gates, for example the gates fed from the
 upper levels of the tree and a trunk of two larger buffers, and not only
 larger buffers. BUFx16f as the tree's root and tree buffer is worth about
 30 ps, and is the first change for the next run.
+
+Routed and signed off
+---------------------
+
+``make signoff NUM_CORES=14 SIGNOFF_CORES=14`` of commit "Record the fourth
+layout through global route and the causes behind its changes, and say in
+the README what the commits after cbc3bfb change" (``ee106bc``) in a clean
+clone, from an empty build folder, on a new machine: 2 h 49 min from
+synthesis to the last step. The flow's clock tree and global route repeated
+the figures above. Stage times on this machine:
+
+==================  ========  ================================================
+stage               time      result
+==================  ========  ================================================
+synthesis           4 min
+floorplan, place    6 min
+clock tree          15 min
+global route        19 min    no overflow
+detailed route      51 min    0 violations (46 before the last pass)
+final report, GDS   4 min
+ECO swaps           5 min     19 threshold swaps (42 in the third layout);
+                              setup -22.3 to +7.1 ps on the flow's extraction
+routing ECO         33 min
+final report, GDS   4 min
+sign-off and steps  27 min    "8 passed, 2 failed"
+==================  ========  ================================================
+
+The sign-off run ended in SIGNOFF FAIL: 28 checks passed, ``rebuilt`` was
+open (its pending row: ``views/`` still holds the third layout's views), and
+``clocks`` failed two items of port skew: ``u_llr_unit/alpha_q[47]``, the
+last flop of scan chain 2 and so the register behind ``scan_out[1]``, is
+clocked at 494.7 ps at SS against a mean of 424.9 ps over the 77 port
+registers (69.8 ps, at most 55.6), and 59.9 ps at TT. The chain order after
+the tree chooses each chain's last flop, and this one lies on a late gated
+branch of the LLR unit; the port skew counts the scan outputs' registers too.
+Setup at SS was +7.1 ps and hold +3.7 ps at FF in ``func`` and ``shift``,
+both at the scan hop from ``u_llr_unit/path_sum_q[56]`` to
+``u_window_ctrl/backward_read[3]/SI``, a hop across units. The SRAM inputs no
+longer set the worst hold. The hold target of +5 ps is missed by 1.3 ps.
+Power on the sign-off workload was 81.1 mW and the wire length 654.1 mm.
+
+Of the own steps, ``check-scan-final`` failed: its simulation had no model of
+the clock gates ``ICGx2`` and ``ICGx4`` that this flow sizes in, and it
+stopped rather than skip them. With the models added (commit "Model the
+sized clock gates ICGx2 and ICGx4 in the scan shift simulation") it passed
+on the same netlist: 8 chains, 7,466 flops shifted. The other eight steps
+passed.
+
+What this layout still needs: the register behind each ``scan_out`` pin
+taken from the port registers' clock branch (or the chain's last flop chosen
+among flops near the mean arrival), the scan hops across units given more
+hold margin than the 20 ps of the global route's repair or ordered so that
+fewer cross units, and ``views/`` refreshed from the run that passes.
+runs/signoff.csv keeps the third layout's passing figures, since this run
+did not pass.

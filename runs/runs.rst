@@ -33,6 +33,7 @@ layout 3, buffers at drivers   ECO detailed route  --          --        --     
 layout 3, buffers near pins    ECO detailed route  --          --        --         --        22     --
 layout 4, clock tree           clock tree          +25.1       0         +14.2      --        --     --
 layout 4, global route         detailed route      +25.0       0         +20.0      0         --     --
+layout 4, routed and ECO       sign-off            +7.1        0         +3.7       0         0      --
 =============================  ==================  ==========  ========  =========  ========  =====  ==========
 
 Placement 1 ran on the RTL before the target terms were pipelined, and
@@ -98,3 +99,8 @@ route", restarted from layout 3's placement in the working tree. Its clock
 gates are sized by their registers, its SRAMs are clocked from the tree
 point nearest their write registers' median arrival, and its global route
 repairs hold to 20 ps.
+The row "layout 4, routed and ECO" is ``make signoff`` of that commit from a
+clean clone (``fourth_layout.rst``): 19 threshold swaps in the ECO, setup and
+hold as sign-off read them, hold at FF in ``func`` and ``shift``, and the
+router's own count. Its sign-off run failed on port skew at the register
+behind ``scan_out[1]`` and left ``rebuilt`` open.

@@ -21,10 +21,16 @@ detailed router repair the one violation that the flow's router left
 (`signoff run --release`) passed on the same database: SIGNOFF PASS, 29
 checks passed, the record check among them.
 
-The commits after `cbc3bfb` have not been through `make signoff`. They
-change the clock tree to win hold margin where its causes are, and the
-fourth layout, run from the third one's placement, is recorded in
-[runs/fourth_layout.rst](runs/fourth_layout.rst) (global route met with no overflow, setup +25.0 ps and hold +20.0 ps on its estimates). They
+The commits after `cbc3bfb` change the clock tree to win hold margin where
+its causes are. Their fourth layout went through `make signoff` of commit
+`ee106bc` from a clean clone and did not pass
+([runs/fourth_layout.rst](runs/fourth_layout.rst)): detailed routing left no
+violation and the ECO needed 19 threshold swaps (setup +7.1 ps at SS, hold
++3.7 ps at FF), but sign-off's port skew failed at the register behind
+`scan_out[1]` (69.8 ps against 55.6 at SS), the scan shift check lacked
+models of the sized clock gates (added since, it then passed on that
+netlist), and `rebuilt` stayed open. The signed-off database is still that
+of `cbc3bfb`. They
 also add the die area to the locked limits as a goal (42,835 um2 at most;
 the outline's 42,833 um2 is unchanged), planted faults for the design
 review's cases, committed views in `views/`, a floorplan report by unit
@@ -94,8 +100,13 @@ clocks, electrical, corners, parasitics, constraints and slack among them.
 Open: [signoff/pending](signoff/pending) holds one item, `rebuilt`:
 `views/` keeps the views of the `cbc3bfb` database, and the changed clock
 tree gives other ones, so they are refreshed (`make views-commit`) from the
-next `make signoff`. That run, of the fourth layout, has not been made, and
-release 1.0 waits for it.
+next `make signoff` that passes. The fourth layout's `make signoff` failed
+sign-off's port skew at the register behind `scan_out[1]`, the last flop of
+a scan chain on a late gated branch, and its hold of +3.7 ps at FF (a scan
+hop across units) misses the +5 ps aimed at; the next layout takes each
+scan output's register from the port registers' clock branch and gives scan
+hops across units more margin. Release 1.0 (`make release-run`, `make
+release-notes`) waits for a passing run.
 
 Known weaknesses, not failures of any check:
 
