@@ -122,6 +122,9 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_ste
 # endpoints under repair, nearly one for each scan flop, and the repair had
 # reached +8.7 ps after 80 rounds when it was stopped.
 export GRT_HOLD_SLACK_MARGIN = 20
+# Scan hops across clock gates or units are repaired to this much more (ps);
+# see flow/grt_pre.tcl.
+export GRT_CROSS_HOP_HOLD_EXTRA = 10
 
 # Detailed routing
 # On the second layout the router took 4.5 hours to reach 98 violations in
@@ -163,7 +166,7 @@ $(FLOW_RESULTS)/2_1_floorplan.odb: $(FLOW_INPUTS)/floorplan.settings \
 $(FLOW_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_INPUTS)/flow/outline.tcl
 $(call stage_settings,cts,SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN SKIP_CTS_REPAIR_TIMING CTS_BUF_LIST \
   SRAM_CLOCK_LEAD)
-$(call stage_settings,grt,GLOBAL_ROUTE_ARGS SLEW_MARGIN GRT_HOLD_SLACK_MARGIN)
+$(call stage_settings,grt,GLOBAL_ROUTE_ARGS SLEW_MARGIN GRT_HOLD_SLACK_MARGIN GRT_CROSS_HOP_HOLD_EXTRA)
 $(call stage_settings,route,DETAILED_ROUTE_END_ITERATION)
 $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_INPUTS)/place.settings $(FLOW_INPUTS)/flow/scan_stitch.tcl
 $(FLOW_RESULTS)/4_1_cts.odb: $(FLOW_INPUTS)/cts.settings \

@@ -21,8 +21,11 @@
 #   which the group's first flop is clocked after the last one (a hold
 #   buffer is worth about 13 ps at FF, and a short hop is worth more than
 #   the wire it saves);
+# - the chain's last flop, the register behind scan_out, is taken out of
+#   that order: the flop nearest the scan_out pin among those clocked near
+#   the mean arrival, and never a synchroniser's first stage (below);
 # - the pclk flops and the lockup latch at the head of chain 0 stay as they
-#   are, and the chain still ends on no synchroniser's first stage.
+#   are.
 # SI is joined to the previous flop's QN net. A hop longer than 25 um, the
 # hop into scan_out among them, goes through a BUFx2 beside the launching
 # flop, so that the long wire loads neither the flop's functional net nor
@@ -132,6 +135,8 @@ while {[gets $in line] >= 0} {
 close $in
 
 set hop_limit 25000
+# Window (ps, fast corner) round the mean arrival for each chain's last flop
+set end_window 5.0
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set hop_buffers 0
 
@@ -295,6 +300,51 @@ foreach entry $parsed {
     set left [lsearch -all -inline -not -exact $left $best]
     set ordered_items [concat $ordered_items [lindex $groups $best]]
   }
+
+  # The chain's last flop
+  # The flop behind scan_out is a port register, held with the stream port
+  # registers within 5% of the period of their mean clock arrival. The
+  # fourth layout kept the last flop of the arrival order, on a late gated
+  # branch of the LLR unit, 69.8 ps after that mean at SS against 55.6. The
+  # last flop is now the one nearest the scan_out pin among the flops
+  # clocked within end_window ps of the mean (arrivals at the fast corner,
+  # where the spread is about half that at SS), or the one nearest the mean
+  # where none is; it is never a synchroniser's first stage.
+  lassign [restitch_location $scan_out] out_x out_y
+  set end_position ""
+  set end_distance ""
+  set near_position ""
+  set near_gap ""
+  set position 0
+  foreach item $ordered_items {
+    lassign $item arrival x y inst
+    if {![string match {*sync*/stage1*} [$inst getName]]} {
+      set gap [expr {abs($arrival - $mean_arrival)}]
+      set distance [expr {abs($x - $out_x) + abs($y - $out_y)}]
+      if {$gap <= $end_window && ($end_distance eq "" || $distance < $end_distance)} {
+        set end_position $position
+        set end_distance $distance
+      }
+      if {$near_gap eq "" || $gap < $near_gap} {
+        set near_position $position
+        set near_gap $gap
+      }
+    }
+    incr position
+  }
+  if {$near_position eq ""} {
+    utl::error FLW 978 "Chain $chain holds only synchroniser first stages."
+  }
+  if {$end_position eq ""} {
+    set end_position $near_position
+  }
+  set end_item [lindex $ordered_items $end_position]
+  set ordered_items [concat [lreplace $ordered_items $end_position $end_position] [list $end_item]]
+  utl::info FLW 988 "Chain $chain ends on [[lindex $end_item 3] getName], clocked\
+    [format %+.1f [expr {[lindex $end_item 0] - $mean_arrival}]] ps from the mean,\
+    [format %.1f [expr {(abs([lindex $end_item 1] - $out_x) + abs([lindex $end_item 2] - $out_y)) / 1000.0}]] um\
+    from scan_out."
+
   set order {}
   set previous ""
   foreach item $ordered_items {
@@ -304,19 +354,6 @@ foreach entry $parsed {
     }
     set previous [lindex $item 0]
     lappend order [lindex $item 3]
-  }
-
-  # No chain ends on a synchroniser's first stage.
-  set position [expr {[llength $order] - 1}]
-  while {$position >= 0 && [string match {*sync*/stage1*} [[lindex $order $position] getName]]} {
-    incr position -1
-  }
-  if {$position < 0} {
-    utl::error FLW 978 "Chain $chain holds only synchroniser first stages."
-  }
-  if {$position != [llength $order] - 1} {
-    set keep [lindex $order $position]
-    set order [concat [lreplace $order $position $position] [list $keep]]
   }
 
   # Rewire
