@@ -393,14 +393,21 @@ Scan uses the kit's ``SDFHx*`` flops in eight chains balanced to within one
 flop. The flow swaps each flop for its scan twin after the floorplan and
 stitches the chains by placement after global placement, so ``scan_out`` is
 tied low in the RTL and joined to the chains in the layout. Once the clock
-tree is built, each chain keeps its flops and its ends, and its ``clk``
-flops are put in order of clock arrival: grouped by the leaf net that clocks
-them, latest first inside a group, and the groups latest first. A bit then
-moves from a flop clocked later to one clocked earlier or at the same time
-everywhere but at the step from one group to the next, so that shift needs
-few hold buffers. The ``pclk``
-flops are at the head of chain 0 behind a lockup latch (``DLLx1``, open while
-``pclk`` is low). No chain ends on the first stage of a synchroniser.
+tree is built, each chain keeps its flops, and its ``clk`` flops are put
+in order of clock arrival: grouped by the leaf net that clocks them, latest
+first inside a group, and each next group the one that costs least in wire
+and in late capture. A bit then moves from a flop clocked later to one
+clocked earlier or at the same time everywhere but at the step from one
+group to the next, so that shift needs few hold buffers. The flop behind
+each ``scan_out`` pin is a port register, held within 5% of the period of
+the port registers' mean clock arrival, so each chain ends on the flop
+nearest its ``scan_out`` pin among those clocked within 5 ps of the mean
+arrival at FF. No chain ends on the first stage of a synchroniser. The
+``pclk`` flops are at the head of chain 0 behind a lockup latch
+(``DLLx1``, open while ``pclk`` is low). The global route's hold repair
+gives the scan hops that cross a clock gate or a unit 10 ps more margin than
+the others, since their clock paths part near the root and routing moves
+their skew most.
 
 Units and pipeline
 ------------------
