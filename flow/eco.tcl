@@ -168,7 +168,7 @@ if {$worst < $target} {
 # input of the SRAM gains that much hold slack and loses as much setup slack
 # (it has hundreds of ps), and its read data leaves earlier, which the paths
 # from it (hold slack above 250 ps) can take. Only a buffer that drives the
-# clock pin of one macro and nothing else is swapped.
+# clock pins of one macro and nothing else is swapped.
 set hold_margin $::env(ECO_HOLD_MARGIN)
 set slvt_twin {}
 foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 100000 \
@@ -182,7 +182,9 @@ foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 1
     set net [get_nets -of_objects $clock_pin]
     set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
     set loads [get_pins -of_objects $net -filter "direction==input"]
-    if {[llength $driver] != 1 || [llength $loads] != 1} {
+    # The register-file SRAMs have a read and a write clock pin on one net.
+    set load_cells [lsort -unique [lmap load $loads {get_full_name [get_cells -of_objects $load]}]]
+    if {[llength $driver] != 1 || $load_cells ne [list [get_full_name $cell]]} {
       continue
     }
     set buffer [sta::sta_to_db_inst [get_cells -of_objects $driver]]
