@@ -125,10 +125,35 @@ proc tdmr_cross_hop_clock_pins {} {
   return $pins
 }
 
+# The SRAMs' clock pins get the same extra. In the fifth layout the write-data
+# inputs of u_alpha_store/bank[1], repaired here to +20 ps, came out at
+# -3.7 ps at FF on the routed database with the flow's extraction, before
+# the ECO swapped that SRAM's clock buffer. Their setup slack is hundreds of
+# ps.
+proc tdmr_macro_clock_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach it [$inst getITerms] {
+      if {[$it getNet] ne "NULL" && ([[$it getMTerm] getSigType] eq "CLOCK"
+          || [string match *clk [[$it getMTerm] getName]])} {
+        lappend pins [get_pins "[$inst getName]/[[$it getMTerm] getName]"]
+      }
+    }
+  }
+  utl::info FLW 1316 "[llength $pins] SRAM clock pins."
+  if {$pins eq {}} {
+    utl::error FLW 1317 "No SRAM clock pin found."
+  }
+  return $pins
+}
+
 if {[info commands ::tdmr_repair_timing_helper_stock] eq ""} {
   rename ::repair_timing_helper ::tdmr_repair_timing_helper_stock
   proc ::repair_timing_helper {args} {
-    set pins [tdmr_cross_hop_clock_pins]
+    set pins [concat [tdmr_cross_hop_clock_pins] [tdmr_macro_clock_pins]]
     # A pin's uncertainty replaces the clock's, so it is the clock's hold
     # uncertainty from func.sdc plus the extra.
     set sdc [open [file join $::env(FLOW_INPUTS) constraints func.sdc]]
@@ -138,7 +163,7 @@ if {[info commands ::tdmr_repair_timing_helper_stock] eq ""} {
       utl::error FLW 1314 "func.sdc sets no single hold uncertainty for the clocks."
     }
     set uncertainty [expr {[lindex $clock_hold 1] + $::env(GRT_CROSS_HOP_HOLD_EXTRA)}]
-    utl::info FLW 1315 "Hold uncertainty of [format %.1f $uncertainty] ps on their clock pins during repair."
+    utl::info FLW 1315 "Hold uncertainty of [format %.1f $uncertainty] ps on these clock pins during repair."
     set_clock_uncertainty -hold $uncertainty $pins
     set result [catch {uplevel 1 [list ::tdmr_repair_timing_helper_stock {*}$args]} message]
     unset_clock_uncertainty -hold $pins
