@@ -405,9 +405,9 @@ nearest its ``scan_out`` pin among those clocked within 5 ps of the mean
 arrival at FF. No chain ends on the first stage of a synchroniser. The
 ``pclk`` flops are at the head of chain 0 behind a lockup latch
 (``DLLx1``, open while ``pclk`` is low). The global route's hold repair
-gives the scan hops that cross a clock gate or a unit 10 ps more margin than
-the others, since their clock paths part near the root and routing moves
-their skew most.
+gives the scan hops that cross a clock gate or a unit, and the SRAMs'
+inputs, 10 ps more margin than the others, since their clock paths part
+near the root and routing moves their skew most.
 
 Units and pipeline
 ------------------

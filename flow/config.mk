@@ -122,8 +122,8 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_ste
 # endpoints under repair, nearly one for each scan flop, and the repair had
 # reached +8.7 ps after 80 rounds when it was stopped.
 export GRT_HOLD_SLACK_MARGIN = 20
-# Scan hops across clock gates or units are repaired to this much more (ps);
-# see flow/grt_pre.tcl.
+# Scan hops across clock gates or units, and the SRAMs' inputs, are repaired
+# to this much more (ps); see flow/grt_pre.tcl.
 export GRT_CROSS_HOP_HOLD_EXTRA = 10
 
 # Detailed routing
