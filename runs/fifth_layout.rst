@@ -49,9 +49,35 @@ unchanged):
   uncertainty in place of 8; 3,525 hold buffers (3,091 in the fourth layout),
   +1.4% cell area, in 34 min of repair (46 min for the stage).
 
-Detailed route
---------------
+Detailed route and ECO
+----------------------
 
-The router's first passes, on 14 threads: 31,997 violations after the
-first, 5,393 after the second and 4,488 after the third, about an hour in
-all (the fourth layout's whole detailed route took 51 minutes).
+The router's six passes on 14 threads left 31,997, 5,393, 4,488, 224, 11
+and 0 violations: no violation, in 2 h 23 min (the fourth layout's took 51
+minutes). For part of that time a make ci of the same commit ran beside it
+on 3 threads at low priority, and this layout has 434 more hold buffers; how
+much each cost was not measured. Wire length 662.0 mm.
+
+The flow's extraction of the routed database, before the ECO: setup -1.9
+ps at SS (two endpoints in u_bmu; -22.3 ps in the fourth layout) and hold
+-3.7 ps at FF at ``u_alpha_store/bank[1].u_ram/ram/wdata_in[56]``, with 55
+and 13 at -2.1 and -1.5 ps. The ECO swapped 4 cells to SLVT for setup (+6.1
+ps) and the clock buffer of ``u_bm_store/bank[2]``, which left hold at -3.8
+ps: its hold step took only clock buffers with a single load, and the
+register files' read and write clock pins share one net, so the buffer of
+``u_alpha_store/bank[1]`` was skipped.
+
+Two changes follow from this, made after the run had passed that stage
+(commits "Let the ECO swap the clock buffer of a register-file SRAM, whose
+read and write clock pins share one net" and "Repair the SRAMs' inputs to
+10 ps more hold at global route, as the scan hops across gates"):
+
+- the ECO's hold step takes a buffer whose loads are all clock pins of one
+  SRAM. Run in a scratch folder on this layout's routed database and
+  extraction, it swapped that buffer too (6 swaps): hold +2.9 ps at FF, still
+  at ``u_alpha_store/bank[1]`` write data, and setup +6.1 ps, both on the
+  flow's extraction;
+- the global route's repair gives the SRAMs' clock pins the same 10 ps of
+  extra hold uncertainty as the scan hops across gates, since these inputs
+  lost about 24 ps between that repair's estimate (+20 ps) and the routed
+  extraction. Neither change has been through a layout run yet.

@@ -34,6 +34,10 @@ layout 3, buffers near pins    ECO detailed route  --          --        --     
 layout 4, clock tree           clock tree          +25.1       0         +14.2      --        --     --
 layout 4, global route         detailed route      +25.0       0         +20.0      0         --     --
 layout 4, routed and ECO       sign-off            +7.1        0         +3.7       0         0      --
+layout 5, clock tree           clock tree          +25.1       0         +14.2      --        --     --
+layout 5, global route         detailed route      +25.2       0         +20.0      0         --     --
+layout 5, routed               ECO                 -1.9        -1.9      -3.7       0         0      --
+layout 5, ECO                  sign-off            +6.1        0         -3.8       0         --     --
 =============================  ==================  ==========  ========  =========  ========  =====  ==========
 
 Placement 1 ran on the RTL before the target terms were pipelined, and
@@ -104,3 +108,11 @@ clean clone (``fourth_layout.rst``): 19 threshold swaps in the ECO, setup and
 hold as sign-off read them, hold at FF in ``func`` and ``shift``, and the
 router's own count. Its sign-off run failed on port skew at the register
 behind ``scan_out[1]`` and left ``rebuilt`` open.
+
+Layout 5 is ``make signoff`` of commit "End each scan chain on a flop
+clocked near the mean arrival, and repair scan hops across clock gates or
+units to 10 ps more hold at global route" from a clean clone
+(``fifth_layout.rst``). Its "routed" and "ECO" rows are the flow's
+extraction, read by the ECO before and after its swaps, not sign-off's; the
+ECO's DRC column is left open until the ECO's detailed route and sign-off
+report it.

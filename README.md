@@ -29,8 +29,16 @@ violation and the ECO needed 19 threshold swaps (setup +7.1 ps at SS, hold
 +3.7 ps at FF), but sign-off's port skew failed at the register behind
 `scan_out[1]` (69.8 ps against 55.6 at SS), the scan shift check lacked
 models of the sized clock gates (added since, it then passed on that
-netlist), and `rebuilt` stayed open. The signed-off database is still that
-of `cbc3bfb`. They
+netlist), and `rebuilt` stayed open. The fifth layout, `make signoff` of
+commit `139a81c` in a clean clone, ends each scan chain on a flop clocked
+near the mean arrival and repairs scan hops across clock gates or units to
+10 ps more hold at global route; it routed with no violation and setup
+-1.9 ps before the ECO, but hold at FF was -3.7 ps at an SRAM's write data
+on the flow's extraction, and its sign-off had not ended when this was
+written ([runs/fifth_layout.rst](runs/fifth_layout.rst)). The commits after
+it let the ECO swap that SRAM's clock buffer and give the SRAMs' inputs the
+same extra margin at global route. The signed-off database is still that of
+`cbc3bfb`. They
 also add the die area to the locked limits as a goal (42,835 um2 at most;
 the outline's 42,833 um2 is unchanged), planted faults for the design
 review's cases, committed views in `views/`, a floorplan report by unit
@@ -103,10 +111,13 @@ tree gives other ones, so they are refreshed (`make views-commit`) from the
 next `make signoff` that passes. The fourth layout's `make signoff` failed
 sign-off's port skew at the register behind `scan_out[1]`, the last flop of
 a scan chain on a late gated branch, and its hold of +3.7 ps at FF (a scan
-hop across units) misses the +5 ps aimed at; the next layout takes each
-scan output's register from the port registers' clock branch and gives scan
-hops across units more margin. Release 1.0 (`make release-run`, `make
-release-notes`) waits for a passing run.
+hop across units) misses the +5 ps aimed at. The fifth layout chose each
+chain's last flop near the mean arrival and repaired hops across gates and
+units with more margin, and then missed hold by 3.7 ps at an SRAM's write
+data before its ECO, by 3.8 ps after it; the ECO and global-route changes
+made for that, which gave +2.9 ps when the ECO was run again on that
+database, wait for the next layout run. Release 1.0 (`make release-run`,
+`make release-notes`) waits for a passing run.
 
 Known weaknesses, not failures of any check:
 
