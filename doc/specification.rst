@@ -732,12 +732,30 @@ the tree is built, each group of ``smp``, ``nbr`` and ``llr`` registers that
 shares a clock gate therefore gets a clock buffer of its own, fed from the
 point of its branch that brings the group nearest to the mean.
 
-=========================================  ============
+=========================================  ==============================
 clock tree target                          value
-=========================================  ============
+=========================================  ==============================
 skew among the port registers              30 ps
-insertion delay, pin to register           about 300 ps
-=========================================  ============
+insertion delay, pin to register           about 300 ps planned; about
+                                           425 ps measured at SS (below)
+=========================================  ==============================
+
+The insertion delay that the layouts reach is above the plan's. In the
+fourth layout's sign-off run (commit ``ee106bc``, ``runs/fourth_layout.rst``)
+the 77 port registers had a mean clock arrival of 424.9 ps at SS, and on its
+clock-tree database, with wires estimated from placement, the ungated flops
+came at a median of 489 ps (459 to 516), the clock-gate pins at 379 ps and
+the gated flops at 462 ps. The cause is the tree's structure: the trunk
+(about 100 ps), three or four levels down to the 101 clock gates, the gate,
+and two or three levels below it. With no delay buffers at all the gated
+flops still come at 434 ps, and the delay buffers only bring the ungated
+flops up to them. About 300 ps needs fewer levels on the way to the gates
+(the gates fed from the upper levels of the tree, a trunk of two larger
+buffers), not only larger buffers; BUFx16f as the tree's root and tree
+buffer is worth about 30 ps. The port budgets count from the measured mean
+arrival, so the longer insertion delay costs the block no port budget, but
+it widens the variation on every interface path and the gap between the two
+clocks behind the shift exception.
 
 ``pclk`` enters on the south edge and has a small tree of its own for
 ``apb_if`` and its synchronisers. The two clocks are asynchronous in ``func``,
