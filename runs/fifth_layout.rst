@@ -81,3 +81,11 @@ read and write clock pins share one net" and "Repair the SRAMs' inputs to
   extra hold uncertainty as the scan hops across gates, since these inputs
   lost about 24 ps between that repair's estimate (+20 ps) and the routed
   extraction. Neither change has been through a layout run yet.
+
+The routing ECO (``flow/eco_route.tcl``) then met the six write-data inputs
+of ``u_alpha_store/bank[1]`` still under 0 ps (-3.8 to -0.1 ps) with one
+hold buffer each beside the SRAM's pins, where setup had 750 ps or more, and
+routed the 12 nets again: 16, 2 and 0 violations after the detailed
+router's three passes, so no routing violation is left. These are buffers added after detailed routing, which the
+closure aims to need none of; with the ECO's clock-buffer swap above they
+would not have been asked for.

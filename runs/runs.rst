@@ -37,7 +37,7 @@ layout 4, routed and ECO       sign-off            +7.1        0         +3.7   
 layout 5, clock tree           clock tree          +25.1       0         +14.2      --        --     --
 layout 5, global route         detailed route      +25.2       0         +20.0      0         --     --
 layout 5, routed               ECO                 -1.9        -1.9      -3.7       0         0      --
-layout 5, ECO                  sign-off            +6.1        0         -3.8       0         --     --
+layout 5, ECO                  routing ECO         +6.1        0         -3.8       0         0      --
 =============================  ==================  ==========  ========  =========  ========  =====  ==========
 
 Placement 1 ran on the RTL before the target terms were pipelined, and
@@ -114,5 +114,5 @@ clocked near the mean arrival, and repair scan hops across clock gates or
 units to 10 ps more hold at global route" from a clean clone
 (``fifth_layout.rst``). Its "routed" and "ECO" rows are the flow's
 extraction, read by the ECO before and after its swaps, not sign-off's; the
-ECO's DRC column is left open until the ECO's detailed route and sign-off
-report it.
+routing ECO then added six hold buffers at an SRAM's write data and its
+detailed route left no violation.

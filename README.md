@@ -34,7 +34,8 @@ commit `139a81c` in a clean clone, ends each scan chain on a flop clocked
 near the mean arrival and repairs scan hops across clock gates or units to
 10 ps more hold at global route; it routed with no violation and setup
 -1.9 ps before the ECO, but hold at FF was -3.7 ps at an SRAM's write data
-on the flow's extraction, and its sign-off had not ended when this was
+on the flow's extraction, which the routing ECO met with six hold buffers
+(routed again with no violation); its sign-off had not ended when this was
 written ([runs/fifth_layout.rst](runs/fifth_layout.rst)). The commits after
 it let the ECO swap that SRAM's clock buffer and give the SRAMs' inputs the
 same extra margin at global route. The signed-off database is still that of
