@@ -26,9 +26,9 @@
 #   the mean arrival, and never a synchroniser's first stage (below);
 # - the pclk flops and the lockup latch at the head of chain 0 stay as they
 #   are.
-# SI is joined to the previous flop's QN net. A hop longer than 25 um, the
-# hop into scan_out among them, goes through a BUFx2 beside the launching
-# flop, so that the long wire loads neither the flop's functional net nor
+# SI is joined to the previous flop's QN net. A hop longer than 25 um, and
+# the hop into scan_out whatever its length, goes through a BUFx2 beside the
+# launching flop, so that the long wire loads neither the flop's functional net nor
 # its slew. Repair buffers left with no load are removed. The new order is
 # written to $::env(SCAN_CHAIN_FILE_CTS) in the format of
 # $::env(SCAN_CHAIN_FILE).
@@ -376,7 +376,11 @@ foreach entry $parsed {
   }
   lappend touched [$tail_load getNet]
   $tail_load disconnect
-  incr hop_buffers [restitch_join $block $net $tail_load $previous $buffer_master $hop_limit]
+  # The hop into scan_out always goes through a buffer, however short: the
+  # port must not meet a flop's output directly. In the fifth layout chain 0
+  # ended 13 um from its pin, and sign-off's electrical check failed
+  # scan_out[0] for it.
+  incr hop_buffers [restitch_join $block $net $tail_load $previous $buffer_master -1]
 
   # Repair buffers that now drive nothing. Nets go by name, since a net
   # can be listed twice and be gone the second time.
