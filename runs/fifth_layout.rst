@@ -89,3 +89,21 @@ routed the 12 nets again: 16, 2 and 0 violations after the detailed
 router's three passes, so no routing violation is left. These are buffers added after detailed routing, which the
 closure aims to need none of; with the ECO's clock-buffer swap above they
 would not have been asked for.
+
+Sign-off
+--------
+
+The sign-off steps of this run were still going when this record was
+written. Read so far: the own steps check-layout (with its bad input),
+check-scan-final, loop-paths (with its bad input), the ECO checks' bad
+inputs and the four-state check passed, and the views were built. Of the
+sign-off checks, slack passed (36 of 36 items, hold included, with the
+routing ECO's six buffers), and so did placement, design, size, structure,
+bench, coverage, grid, equiv, crossings, macros, parasitics, corners,
+gatesim, mutants, lvs and power; ``rebuilt`` was open as listed. The
+electrical check failed one item: ``scan_out[0]`` meets a flop's output with
+no buffer, because chain 0 now ends 13 um from its pin, under the 25 um at
+which the chain's hops get a buffer. The hop into each ``scan_out`` is now
+buffered whatever its length (commit "Buffer the hop into each scan_out pin
+whatever its length"). The clocks check, which judges the port skew that
+this layout set out to fix, had not reported.
