@@ -117,7 +117,11 @@ chain's last flop near the mean arrival and repaired hops across gates and
 units with more margin, and then missed hold by 3.7 ps at an SRAM's write
 data before its ECO, by 3.8 ps after it; the ECO and global-route changes
 made for that, which gave +2.9 ps when the ECO was run again on that
-database, wait for the next layout run. Release 1.0 (`make release-run`,
+database, wait for the next layout run. Its sign-off, read before it ended,
+passed slack (with the routing ECO's six hold buffers, which the closure
+aims to need none of) and failed electrical at `scan_out[0]`, whose chain
+now ends 13 um from the pin with no buffer; the hop into each `scan_out`
+is now always buffered. Release 1.0 (`make release-run`,
 `make release-notes`) waits for a passing run.
 
 Known weaknesses, not failures of any check:
