@@ -119,7 +119,8 @@ data before its ECO, by 3.8 ps after it; the ECO and global-route changes
 made for that, which gave +2.9 ps when the ECO was run again on that
 database, wait for the next layout run. Its sign-off, read before it ended,
 passed slack (with the routing ECO's six hold buffers, which the closure
-aims to need none of) and failed electrical at `scan_out[0]`, whose chain
+aims to need none of) and clocks, port skew at every corner included, and
+failed electrical at `scan_out[0]`, whose chain
 now ends 13 um from the pin with no buffer; the hop into each `scan_out`
 is now always buffered. Release 1.0 (`make release-run`,
 `make release-notes`) waits for a passing run.
