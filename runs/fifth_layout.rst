@@ -107,7 +107,7 @@ which the chain's hops get a buffer. The hop into each ``scan_out`` is now
 buffered whatever its length (commit "Buffer the hop into each scan_out pin
 whatever its length"). The clocks check, which judges the port skew that
 this layout set out to fix, then passed (16 of 16 items, port skew at every
-corner among them), and so did exceptions, constrained and sdc. The checks
-rtl, routing, ir, drc, levels, goals, faults and record, the figures of
+corner among them), and so did exceptions, constrained, sdc, rtl and ir.
+The checks routing, drc, levels, goals, faults and record, the figures of
 report.json and the verdict had not reported when this record was
 committed.
