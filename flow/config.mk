@@ -103,6 +103,13 @@ export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 # 50 ps hold needed seven buffers on each write-data input; their write
 # paths had 232 ps or more of setup slack at SS.
 export SRAM_CLOCK_LEAD        = 20
+# Each SRAM's clock comes from a tree net through a chain of buffers at most
+# this far apart (um), with at most this many buffers beyond those that the
+# distance needs; a SRAM clocked further than the tolerance (ps) from its
+# target is reported (flow/sram_clocks.tcl).
+export SRAM_TAP_RADIUS        = 40
+export SRAM_TAP_MAX_DELAYS    = 8
+export SRAM_TAP_TOLERANCE     = 10
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2
@@ -165,12 +172,13 @@ $(FLOW_RESULTS)/2_1_floorplan.odb: $(FLOW_INPUTS)/floorplan.settings \
   $(FLOW_INPUTS)/flow/outline.tcl $(FLOW_INPUTS)/flow/pins.tcl $(FLOW_INPUTS)/flow/scan_swap.tcl
 $(FLOW_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_INPUTS)/flow/outline.tcl
 $(call stage_settings,cts,SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN SKIP_CTS_REPAIR_TIMING CTS_BUF_LIST \
-  SRAM_CLOCK_LEAD)
+  SRAM_CLOCK_LEAD SRAM_TAP_RADIUS SRAM_TAP_MAX_DELAYS SRAM_TAP_TOLERANCE)
 $(call stage_settings,grt,GLOBAL_ROUTE_ARGS SLEW_MARGIN GRT_HOLD_SLACK_MARGIN GRT_CROSS_HOP_HOLD_EXTRA)
 $(call stage_settings,route,DETAILED_ROUTE_END_ITERATION)
 $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_INPUTS)/place.settings $(FLOW_INPUTS)/flow/scan_stitch.tcl
 $(FLOW_RESULTS)/4_1_cts.odb: $(FLOW_INPUTS)/cts.settings \
-  $(FLOW_INPUTS)/flow/cts_pre.tcl $(FLOW_INPUTS)/flow/cts_post.tcl $(FLOW_INPUTS)/flow/scan_restitch.tcl \
+  $(FLOW_INPUTS)/flow/cts_pre.tcl $(FLOW_INPUTS)/flow/cts_post.tcl $(FLOW_INPUTS)/flow/sram_clocks.tcl \
+  $(FLOW_INPUTS)/flow/scan_restitch.tcl \
   $(FLOW_INPUTS)/flow/port_clocks.tcl $(FLOW_INPUTS)/flow/outline.tcl
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_INPUTS)/grt.settings $(FLOW_INPUTS)/flow/grt_pre.tcl
 $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_INPUTS)/route.settings

@@ -71,7 +71,7 @@ utl::info FLW 968 "$gate_sizes clock gates sized by their registers."
 # SRAM clock pins
 # The tree builder would put the SRAMs on a tree of their own, balanced apart
 # from the registers. Their clock pins leave the clock net here, and
-# flow/cts_post.tcl hangs each on the nearest leaf of the register tree.
+# flow/sram_clocks.tcl hangs each on a net of the register tree.
 set ::tdmr_sram_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
