@@ -719,11 +719,17 @@ The trunk's root and end are found from the ``clk`` pin and the die outline.
 The clock gates are sized by the registers they clock (ICGx4 above 64
 registers, ICGx2 below) before the tree is built. The SRAM clock pins are
 taken off the net before clock tree synthesis and joined to the register
-tree afterwards, each through a clock buffer of its own. For the
-branch-metric and forward-metric SRAMs that buffer hangs from the point of
-the tree that clocks the SRAM 20 ps ahead of the median register driving its
-inputs. The SRAM's 50 ps hold on its write data is then met with few
-buffers, and its write paths keep their setup margin. The neighbor-delay
+tree afterwards, each through a clock buffer of its own. The branch-metric
+and forward-metric SRAMs are clocked 20 ps ahead of the median register
+driving their inputs. Each is fed from a net of the ungated tree near it
+(within 40 um where one is early enough, else the nearest one that is)
+through a chain of buffers no more than 40 um apart, which also makes up
+the delay that the target asks for. A long clock wire to an SRAM is routed
+on lower layers than the M5 that the estimate assumes: in the fifth layout,
+an SRAM fed over 177 um came out 96 ps later against a launching register,
+routed and extracted at FF, than the placement's estimate put it. The SRAM's
+50 ps hold on its write data is then met with few buffers, and its write
+paths keep their setup margin. The neighbor-delay
 SRAM, whose write paths have less setup slack, hangs from the nearest
 register leaf. Clock wires are estimated on M5, and every clock buffer is
 LVT. The tree builder balances each branch to the latest one, which leaves the stream port

@@ -108,6 +108,7 @@ buffered whatever its length (commit "Buffer the hop into each scan_out pin
 whatever its length"). The clocks check, which judges the port skew that
 this layout set out to fix, then passed (16 of 16 items, port skew at every
 corner among them), and so did exceptions, constrained, sdc, rtl and ir.
-The checks routing, drc, levels, goals, faults and record, the figures of
-report.json and the verdict had not reported when this record was
-committed.
+Then drc passed (3 of 3 items, 92 of the die's 459 windows). The run was
+stopped there, at the end of a working session, so routing, levels, goals,
+faults and record never reported and no report.json or verdict was
+written.
