@@ -38,6 +38,10 @@ layout 5, clock tree           clock tree          +25.1       0         +14.2  
 layout 5, global route         detailed route      +25.2       0         +20.0      0         --     --
 layout 5, routed               ECO                 -1.9        -1.9      -3.7       0         0      --
 layout 5, ECO                  routing ECO         +6.1        0         -3.8       0         0      --
+layout 6, clock tree           clock tree          +24.3       0         +14.2      --        --     --
+layout 6, global route         detailed route      +22.3       0         +16.6      0         --     --
+layout 6, routed               ECO                 +1.0        0         +9.0       0         3      --
+layout 6, ECO                  routing ECO         +5.1        0         +9.0       0         3      --
 =============================  ==================  ==========  ========  =========  ========  =====  ==========
 
 Placement 1 ran on the RTL before the target terms were pipelined, and
@@ -116,3 +120,12 @@ units to 10 ps more hold at global route" from a clean clone
 extraction, read by the ECO before and after its swaps, not sign-off's; the
 routing ECO then added six hold buffers at an SRAM's write data and its
 detailed route left no violation.
+
+Layout 6 is ``make layout`` of commit "Clock each SRAM from a tree net near
+it through a chain of buffers at most 40 um apart" (``e7a17d5``) in the clone
+of layout 5, from its placement (``sixth_layout.rst``). Its "global route"
+hold is the repair's own figure on the estimate, with 18 ps of hold
+uncertainty on the SRAMs' clock pins and on the scan hops across gates or
+units; its "routed" and "ECO" rows are the flow's extraction, read by the
+ECO before and after its one swap, with the detailed router's count of
+violations, which the routing ECO's detailed route then works on.

@@ -36,10 +36,17 @@ near the mean arrival and repairs scan hops across clock gates or units to
 -1.9 ps before the ECO, but hold at FF was -3.7 ps at an SRAM's write data
 on the flow's extraction, which the routing ECO met with six hold buffers
 (routed again with no violation); its sign-off had not ended when this was
-written ([runs/fifth_layout.rst](runs/fifth_layout.rst)). The commits after
-it let the ECO swap that SRAM's clock buffer and give the SRAMs' inputs the
-same extra margin at global route. The signed-off database is still that of
-`cbc3bfb`. They
+written, and was stopped after drc passed
+([runs/fifth_layout.rst](runs/fifth_layout.rst)). The cause was the SRAMs'
+clock taps, 90 to 250 um from the SRAMs on wires that routed much slower
+than estimated. The sixth layout, `make layout` of commit `e7a17d5` from the
+fifth's placement, clocks each SRAM from a tree net near it through buffers
+at most 40 um apart ([runs/sixth_layout.rst](runs/sixth_layout.rst)): routed,
+hold at FF was +9.0 ps and setup +1.0 ps on the flow's extraction, the ECO
+made one threshold swap (setup +5.1 ps), and the routing ECO added no hold
+buffer and cleared the router's last three violations. Its `make signoff`
+had not been run when this was written. The signed-off database is still
+that of `cbc3bfb`. The commits after it
 also add the die area to the locked limits as a goal (42,835 um2 at most;
 the outline's 42,833 um2 is unchanged), planted faults for the design
 review's cases, committed views in `views/`, a floorplan report by unit
@@ -115,9 +122,11 @@ a scan chain on a late gated branch, and its hold of +3.7 ps at FF (a scan
 hop across units) misses the +5 ps aimed at. The fifth layout chose each
 chain's last flop near the mean arrival and repaired hops across gates and
 units with more margin, and then missed hold by 3.7 ps at an SRAM's write
-data before its ECO, by 3.8 ps after it; the ECO and global-route changes
-made for that, which gave +2.9 ps when the ECO was run again on that
-database, wait for the next layout run. Its sign-off, read before it ended,
+data before its ECO, by 3.8 ps after it. The sixth layout moved the SRAMs'
+clock taps near the SRAMs and routed with hold at +9.0 ps at FF and setup at
++5.1 ps after one ECO swap, on the flow's extraction, with no buffer added
+after detailed routing; its sign-off is the next step. The fifth layout's
+sign-off, read before it was stopped,
 passed slack (with the routing ECO's six hold buffers, which the closure
 aims to need none of) and clocks, port skew at every corner included, and
 failed electrical at `scan_out[0]`, whose chain
