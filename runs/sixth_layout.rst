@@ -108,9 +108,10 @@ its first round (``FLW-1033``: 0 routing violations).
 What this run does not show yet
 -------------------------------
 
-The flow's final report and GDS of the ECO's result were being written when
-this record was committed, and ``make signoff`` of this layout (the views,
-the sign-off command's checks and the own steps) has not been run. The
+``make layout`` took 3 h 1 min from the clock tree on. The flow's final
+report of the ECO's result gives 215 mW of vectorless power and a worst
+static drop of 9.9 mV on VDD and 10.3 mV on VSS in its own analysis.
+``make signoff`` of this layout (the views, the sign-off command's checks and the own steps) has not been run. The
 figures above are the flow's extraction as the ECO read it, not sign-off's.
 Whether every hold endpoint has at least +5 ps in ``func`` and ``shift``
 as sign-off times them, the SRAM chains' power, and the insertion delay by
