@@ -10,8 +10,10 @@ specified in the interface description ("TDMR soft detector interface"), and
 the function in the specification ("TDMR soft detector specification").
 
 The block is signed off. Unless a line names another run, the figures here
-come from ``make signoff`` of commit ``cbc3bfb`` in a clean checkout, which
-ended in SIGNOFF PASS (``runs/signoff.rst``), and from its final database.
+come from ``make signoff`` of commit ``97e4b9b``, which ended in SIGNOFF PASS
+(``runs/sixth_layout.rst``), and from its final database. That run was made
+in the clone that had built the sixth layout; no stage of the layout ran
+again in it, since no input of theirs had changed in content.
 Figures that run did not record were measured with OpenSTA on that
 database, with sign-off's extracted parasitics and ``constraints/func.sdc``,
 one corner per session, and the text says so. The SRAMs have typical-only
@@ -118,16 +120,16 @@ every register of the clock.
 =========  =========================  ==================  =========  ============================
 clock      ``func``                   ``shift``           registers  insertion delay, SS / FF (ps)
 =========  =========================  ==================  =========  ============================
-``clk``    900 MHz (1,111 ps)         100 MHz             7,385      mean 484.8 / 294.6, range
-                                                                     433.3 to 542.8 / 263.0 to
-                                                                     338.0
-``pclk``   250 MHz (4,000 ps),        100 MHz, in phase   82 (81     mean 83.2 / 48.8, range 81.7
-           asynchronous to ``clk``    with ``clk``        flops and  to 86.8 / 47.4 to 50.3
+``clk``    900 MHz (1,111 ps)         100 MHz             7,385      mean 428.0 / 266.7, range
+                                                                     386.1 to 496.0 / 242.0 to
+                                                                     314.7
+``pclk``   250 MHz (4,000 ps),        100 MHz, in phase   82 (81     mean 83.8 / 49.1, range 82.1
+           asynchronous to ``clk``    with ``clk``        flops and  to 85.2 / 47.5 to 50.5
                                                           the scan
                                                           latch)
 =========  =========================  ==================  =========  ============================
 
-The means are those of sign-off's clock check in the run of ``cbc3bfb``. The
+The means are those of sign-off's clock check in the run of ``97e4b9b``. The
 ranges were measured with OpenSTA as described at the top, and the means of
 that measurement agree with sign-off's to 0.1 ps. The registers on the ports
 arrive close together, as the same measurement shows:
@@ -135,10 +137,10 @@ arrive close together, as the same measurement shows:
 ===========================  ===============  ===============
 port registers               SS (ps)          FF (ps)
 ===========================  ===============  ===============
-``smp_*`` (16)               460.2 to 462.9   285.6 to 288.3
-``nbr_*`` (26)               473.3 to 476.7   289.4 to 293.0
-``llr_*`` (22)               466.0 to 472.0   302.4 to 308.3
-``apb_*`` (70)               81.7 to 84.7     47.4 to 50.1
+``smp_*`` (16)               403.7 to 406.8   253.8 to 256.6
+``nbr_*`` (26)               416.6 to 419.9   263.2 to 266.8
+``llr_*`` (22)               421.5 to 427.2   276.4 to 281.5
+``apb_*`` (70)               82.1 to 85.2     47.5 to 50.5
 ===========================  ===============  ===============
 
 Every crossing between the two clocks lies inside the block and is
@@ -155,8 +157,8 @@ from the mean clock arrival at the block's registers, not from the clock pin.
 In ``constraints/func.sdc`` each budget names the register whose clock
 arrives nearest to that mean (``at_mean_arrival``), and the budget starts at
 the clock edge as it reaches that register. For example, at SS the ``clk``
-edge reaches the mean 484.8 ps after the ``clk`` pin. A sample with its
-400 ps budget may therefore reach the ``smp_*`` pins up to 884.8 ps after the
+edge reaches the mean 428.0 ps after the ``clk`` pin. A sample with its
+400 ps budget may therefore reach the ``smp_*`` pins up to 828.0 ps after the
 edge at the ``clk`` pin, before OCV. If the SoC clocks the equalizer's output
 flops at the same moment as the block's registers, the equalizer gets its
 full 400 ps from its flop to the pin.
@@ -199,19 +201,20 @@ delay down to minus the slack, but the contract is 0 ps.
 =====================  ===  ==============  ==============  ======================================
 ports                  dir  hold, FF (ps)   hold, SS (ps)   worst path at FF
 =====================  ===  ==============  ==============  ======================================
-``smp_*``              in   21.7            73.4            ``smp_data[12]`` to ``smp_data_q[12]``
-``nbr_*``              in   16.3            59.7            ``nbr_valid`` to ``nbr_valid_q``
-``apb_*`` inputs       in   15.7            36.2            ``apb_paddr[3]`` to
-                                                            ``u_apb_if/addr_q[1]``
-``scan_in``            in   7.9             11.2            ``scan_in[1]`` to
-                                                            ``u_bwd/gamma[162]``
-``llr_*``              out  57.8            84.1            from ``u_llr_unit/llr_data[1]``
-``apb_*`` outputs      out  46.0            94.9            from ``u_apb_if/apb_prdata[31]``
-``scan_out``           out  111.0           194.9           to ``scan_out[2]``
+``smp_*``              in   32.2            84.3            ``smp_data[13]`` to ``smp_data_q[13]``
+``nbr_*``              in   29.8            88.2            ``nbr_data[12]`` to ``nbr_data_q[12]``
+``apb_*`` inputs       in   19.0            40.4            ``apb_paddr[9]`` to
+                                                            ``u_apb_if/addr_q[7]``
+``scan_in``            in   17.9            25.2            ``scan_in[5]`` to
+                                                            ``u_bm_store/wu_word[229]``
+``llr_*``              out  59.3            95.2            from ``u_llr_unit/llr_data[1]``
+``apb_*`` outputs      out  45.8            94.8            from ``u_apb_if/apb_prdata[31]``
+``scan_out``           out  61.6            120.3           to ``scan_out[0]``
 =====================  ===  ==============  ==============  ======================================
 
-The scan inputs keep the least slack (7.9 ps at FF). Inside the block, the
-worst hold slack is 1.2 ps at FF, as listed under "Known weaknesses".
+The scan inputs keep the least slack (17.9 ps at FF). Inside the block, the
+worst hold slack is 8.9 ps at FF in both modes, at a write-data input of
+branch-metric SRAM bank 1.
 
 Streams
 -------
@@ -356,7 +359,7 @@ A bit shifted in at ``scan_in[k]`` leaves ``scan_out[k]`` after as many
 cycles as the chain has flops, inverted once per flop. The scan shift
 simulation of the final netlist (``make check-scan-final``) passed through all
 eight chains in that run. In sign-off, ``shift`` meets setup at SS with
-4,896 ps of slack and hold at FF with 1.2 ps.
+4,897 ps of slack and hold at FF with 8.9 ps.
 
 Power
 -----
@@ -372,37 +375,38 @@ only power, and signals stay on M1 to M7.
 ==========================================  =================================================
 figure (estimate)                           value
 ==========================================  =================================================
-power on the sign-off workload              81.5 mW, the testbench's sustained workload in
+power on the sign-off workload              81.2 mW, the testbench's sustained workload in
                                             ``func`` at TT
 static drop, ``VDD``                        0.61% (4.29 mV of 0.7 V), worst at the neighbor
                                             SRAM, (25.3, 18.0) um
 static drop, ``VSS``                        0.64% (4.45 mV), worst at forward-metric SRAM
                                             bank 0, (106.6, 63.6) um
-static drop, flow's vectorless analysis     1.56% ``VDD``, 1.66% ``VSS`` at 217 mW
+static drop, flow's vectorless analysis     1.41% ``VDD``, 1.47% ``VSS`` at 215 mW
 ==========================================  =================================================
 
 The power and the first two drop figures come from sign-off's power and IR
-checks in the run of ``cbc3bfb``. The IR check takes each cell's power from
+checks in the run of ``97e4b9b``. The IR check takes each cell's power from
 the workload and feeds each net at its 24 M9 pin straps with an ideal supply.
 The SRAMs have no power model, and the limits give them 6 mW per 64x256
 macro and 3 mW per 128x64 macro as estimates. The last row is the flow's own
 analysis at its final report, with its extraction and vectorless activity, on
-the third layout before the ECO (``runs/third_layout.rst``). The grid is the
-same in both.
+the sixth layout after the ECO (``runs/sixth_layout.rst``; 9.9 mV and
+10.3 mV). The grid is the same in both.
 
 The drop limit is 3% per rail for the block and the SoC grid together,
 because their drops add. The specification splits it into 1.5% for each
 level. At the sign-off workload the block takes 0.64% of the 3% (on ``VSS``),
 which leaves 2.36% for the SoC grid up to the M9 pins. At the flow's
-vectorless 217 mW the block takes 1.66% on ``VSS``, over its half. An SoC
-grid that keeps its own drop at the M9 pins within 1.34% covers both cases.
+vectorless 215 mW the block takes 1.47% on ``VSS``, just within its half. An
+SoC grid that keeps its own drop at the M9 pins within 1.53% covers both
+cases.
 
 Hand-off views
 --------------
 
 ``make views`` builds these from the ECO's final database
 (``6_final.odb`` of the flow variant ``eco``) into ``build/views/``. The rules
-are in ``flow/views.mk``. The views of the run of ``cbc3bfb`` were written
+are in ``flow/views.mk``. The views of the run of ``97e4b9b`` were written
 this way, and the LEF check passed on them.
 
 ==============================  ======================================================================
@@ -439,10 +443,10 @@ moves them from the block's own timing, and the top must apply its own OCV
 to them. Paths through the SRAMs rest on their typical-only views and are
 estimates.
 ``scan_en`` and ``test_mode`` are held at 0 in ``func``, so they have no
-arcs. The model's area (18,471 um2) is not the area of the L (34,268 um2).
+arcs. The model's area (18,489 um2) is not the area of the L (34,268 um2).
 The resolved constraints still name the reference registers chosen at SS
-(``u_bm_store/wu_word[134]`` for ``clk`` in ``func``,
-``u_apb_if/req_wdata[9]`` for ``pclk``), so they serve to time the netlist
+(``u_bwd/branch_difference_q[133]`` for ``clk`` in ``func``,
+``u_apb_if/req_wdata[2]`` for ``pclk``), so they serve to time the netlist
 with the SPEF, not the Liberty model.
 
 The loop-path report (every path from a state-metric register to a
@@ -452,10 +456,10 @@ same run.
 Timing model against the block
 ------------------------------
 
-The SoC times the block through its Liberty views, so we checked one port of
-each group against the block's own timing at SS and FF. ``make
+The SoC times the block through its Liberty views, so one port of each group
+is compared with the block's own timing at SS and FF. ``make
 views-compare`` (``flow/views_compare.tcl``) reads the model's figures and
-times the final database of the clean build of commit ``cbc3bfb`` in OpenSTA,
+times the final database of the run of commit ``97e4b9b`` in OpenSTA,
 one corner per session, with sign-off's extracted parasitics of that corner
 and ``constraints/func.sdc``. As in the model, setup and hold are counted from
 the rising edge at the block's clock pin, with the input launched at that
@@ -468,36 +472,37 @@ Where the model has a rise and a fall figure, the larger is given.
 port               figure (ps)               SS       SS       FF       FF
                                              model    block    model    block
 =================  ========================  =======  =======  =======  =======
-``smp_data[0]``    setup to ``clk``          -284.5   -264.8   -192.4   -180.0
-``smp_data[0]``    hold to ``clk``            324.4    367.7    219.4    244.1
-``nbr_data[0]``    setup to ``clk``          -298.0   -277.5   -198.9   -186.3
-``nbr_data[0]``    hold to ``clk``            338.6    382.6    225.4    250.3
-``apb_pwdata[0]``  setup to ``pclk``           48.5     36.8     20.0     15.9
-``apb_pwdata[0]``  hold to ``pclk``            -7.8     20.8     -0.2     13.2
-``llr_data[0]``    clock to output, late      610.1    632.9    375.1    391.0
-``llr_data[0]``    clock to output, early     610.1    546.1    375.1    342.6
-``apb_prdata[0]``  clock to output, late      226.2    232.0    120.8    123.6
-``apb_prdata[0]``  clock to output, early     226.2    195.5    120.8    107.2
-``clk``            insertion, early           414.2    403.1    253.1    245.5
-``clk``            insertion, late            591.2    634.3    380.1    406.0
+``smp_data[0]``    setup to ``clk``          -211.5   -193.9   -152.7   -141.6
+``smp_data[0]``    hold to ``clk``            252.4    293.6    179.4    203.0
+``nbr_data[0]``    setup to ``clk``          -200.3   -180.6   -152.6   -140.2
+``nbr_data[0]``    hold to ``clk``            243.8    286.1    178.1    202.8
+``apb_pwdata[0]``  setup to ``pclk``           49.2     37.2     20.3     16.1
+``apb_pwdata[0]``  hold to ``pclk``            -8.5     20.7     -0.6     13.1
+``llr_data[0]``    clock to output, late      564.5    585.1    348.6    363.1
+``llr_data[0]``    clock to output, early     564.5    502.9    348.6    317.4
+``apb_prdata[0]``  clock to output, late      225.5    231.7    120.6    123.4
+``apb_prdata[0]``  clock to output, early     225.5    195.1    120.6    107.0
+``clk``            insertion, early           368.1    359.3    232.4    225.9
+``clk``            insertion, late            517.2    556.6    316.8    339.5
 =================  ========================  =======  =======  =======  =======
 
-The model's setup, hold and insertion figures carry no OCV. The same script,
-run on the same database with the model's own constraints and parasitics and
-with the derates removed, gives exactly these figures at SS. With the derates
-the stream inputs need about 30 ps more setup and hold time, so a top that
-reads the model sees setup and hold at ``smp_*`` and ``nbr_*`` 20 to 44 ps
-easier at SS than the block itself, and 12 to 25 ps easier at FF. Each
+The model's setup, hold and insertion figures carry no OCV. On the third
+layout's database, the same script run with the model's own constraints and
+parasitics and with the derates removed gave exactly the model's figures at
+SS. With the derates the stream inputs need more setup and hold time, so a
+top that reads the model sees setup and hold at ``smp_*`` and ``nbr_*`` 18 to
+42 ps easier at SS than the block itself, and 11 to 25 ps easier at FF. Each
 output has a single clock-to-output table, close to the block's late
 arrival, and the top uses it for hold as well. It therefore checks hold at the
-receivers of ``llr_*`` and ``apb_prdata`` against a figure up to 64 ps later
-than the block's early arrival at SS (33 ps at FF). The model leaves out the
+receivers of ``llr_*`` and ``apb_prdata`` against a figure up to 62 ps later
+than the block's early arrival at SS (31 ps at FF). The model leaves out the
 driving cell of the clock ports on purpose, because the SoC's tree drives
 them, and the block's own figures include it. That cell and the difference
 between the flow's extraction, from which the model was written at both
 corners, and sign-off's move the figures by up to about 20 ps more in either
-direction, as at the APB ports. At SS the late insertion delay is set by the
-SRAMs' clock pins. The SRAMs have typical-only timing views, so every figure
+direction, as at the APB ports. The late insertion delay is set by the
+neighbor-delay SRAM's clock pins, which hang from the nearest register leaf
+(557 ps at SS in the flow's extraction, ``runs/clock_latency.txt``). The SRAMs have typical-only timing views, so every figure
 in this table is an estimate.
 
 Known weaknesses
@@ -505,14 +510,18 @@ Known weaknesses
 
 None of these fails a check, but the SoC team should know them:
 
-- Hold at FF is met by only 1.2 ps at a scan input inside the block
-  (``u_fwd/metrics_q[54]/SI``) and by 1.7 to 4.3 ps at four SRAM write-data
-  inputs. That is less than the few ps by which a flat top can read a block's
-  hold worse than the block alone. Two trials of delay buffers at these six
-  endpoints in the routing ECO left 62 and 22 routing violations on the SRAM
-  nets and were stopped (``runs/third_layout.rst``).
-- The clock insertion delay at the stream port registers is 460 to 477 ps at
-  SS, against about 300 ps in the specification's clock-tree table.
+- Hold at FF is met by 8.9 ps inside the block, at a write-data input of
+  branch-metric SRAM bank 1. A flat top can read a block's hold a few ps
+  worse than the block alone, so the top should time the block flat once.
+- The clock insertion delay at the stream port registers is 404 to 427 ps at
+  SS, against about 300 ps planned; the specification's clock-tree table
+  gives the measured figure and its cause.
+- Setup at SS closes by 5.2 ps after one threshold swap in the ECO, on a
+  path from the neighbor-delay unit's context register into a clamp register
+  of the branch-metric unit. The placement was not changed for the worst
+  paths: the recursions and the LLR unit sit up to about 120 um apart
+  (``runs/units.txt``), and the warm-up recursion's loop keeps the least
+  margin of the three loops (+78.0 ps at SS).
 - The DRC deck ran on 92 of the die's 459 windows, as sign-off draws them.
 - Sign-off's RTL match rests on 20,000 random cycles for 5 of its 24,071
   compare points, not on a proof.

@@ -635,10 +635,10 @@ neighbouring macro.
 Where the units landed
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The figures come from the routed database after the ECO in the clean build of
-commit ``cbc3bfb`` (the third layout), drawn and measured by ``make floorplan-report``
-(``runs/units.png``, ``runs/units.txt`` and ``runs/bm_word_wires.txt``). The
-seven macros are placed exactly as the floorplan intends. The same is true for
+The figures come from the routed database after the ECO of the sixth layout,
+signed off by ``make signoff`` of commit ``97e4b9b``, drawn and measured by
+``make floorplan-report`` (``runs/units.png``, ``runs/units.txt`` and
+``runs/bm_word_wires.txt``). The seven macros are placed exactly as the floorplan intends. The same is true for
 the units that follow their pins: ``bmu`` with its table registers in the west,
 ``nbr_delay`` in the south-west corner, ``apb_if`` in the middle of the south
 edge and ``llr_unit`` at the east end of the bar. The recursions do not gather
@@ -652,12 +652,12 @@ so nothing pulls them toward the macros. The two read selectors of ``bm_store``
 are placed with their consumers. The ``wu_word`` registers sit inside the
 warm-up recursion and the ``bw_word`` registers beside the backward recursion,
 so every SRAM word must cross the core to reach the farther register bank. The
-longest routed path from an SRAM pin to its selector register is 388 um (BM0 to
-``bw_word``) and 279 um (BM3 to ``wu_word``), against 65 um from BM1 to
+longest routed path from an SRAM pin to its selector register is 341 um (BM0 to
+``bw_word``) and 261 um (BM3 to ``wu_word``), against 67 um from BM1 to
 ``wu_word``. From the registers the word then reaches its recursion within
-80 um. For example, a bit from BM3 to the backward recursion runs 293 um of
+80 um. For example, a bit from BM3 to the backward recursion runs 271 um of
 routed wire, although its SRAM pin and its first cell in ``u_bwd`` are only
-31 um apart. The ranges below hold the middle 80% of each unit's cell centres
+53 um apart. The ranges below hold the middle 80% of each unit's cell centres
 (10th to 90th percentile), in um from the die's south-west corner. The inside
 corner of the notch is at (157.1, 81.8) and the core's corner is at
 (156.0, 80.7).
@@ -665,33 +665,33 @@ corner of the notch is at (157.1, 81.8) and the core's corner is at
 =====================  ===========================  ==================================  ====================================
 instance               plan                         placed                              against the plan
 =====================  ===========================  ==================================  ====================================
-``u_bmu``              west part of the bar and     x 9.5 to 107.3, y 19.8 to 100.0     as planned
+``u_bmu``              west part of the bar and     x 9.3 to 106.7, y 19.8 to 99.8      as planned
                        the arm
 ``u_cfg_regs``         table registers beside the   x 41.4 to 78.2, y 7.4 to 63.3       as planned, in the south-west of
                        metric lanes of ``bmu``                                          ``u_bmu``
 ``u_nbr_delay``        south-west corner, at the    macro at (21.1, 1.1), cells         as planned
-                       ``nbr_*`` pins               x 31.9 to 47.1, y 4.5 to 15.5
+                       ``nbr_*`` pins               x 31.9 to 47.0, y 4.5 to 15.5
 BM0, BM1               arm, against the notch's     origins (64.5, 115.7) and           as planned, BM1 east edge at the
                        west edge                    (122.7, 115.7)                      core's corner
 BM2, BM3               bar, under the notch's       origins (169.2, 33.9) and           as planned, tops at the corner
                        south edge                   (227.4, 33.9)                       level, BM3 flush with the east edge
 ``u_warmup``           below and left of the        x 91.3 to 148.3, y 84.9 to 105.2    close, under BM0 and BM1
                        inside corner
-``u_bwd``              below and left of the        x 127.3 to 214.8, y 10.7 to 28.8    moved to the south edge under BM2,
+``u_bwd``              below and left of the        x 127.3 to 214.7, y 10.7 to 28.8    moved to the south edge under BM2,
                        inside corner                                                    50 to 70 um below the corner
 ``u_fwd``              below and left of the        x 9.0 to 56.0, y 101.1 to 133.0     moved to the north-west end of the
                        inside corner                                                    arm, 100 to 150 um west of the corner
 ``u_alpha_store``      below and left of the        macros at (102.4, 47.1) and         macros as planned, cells spread
-                       inside corner                (130.8, 47.1), cells x 35.7 to      west toward ``u_fwd``
-                                                    142.1, y 46.0 to 96.0
+                       inside corner                (130.8, 47.1), cells x 33.9 to      west toward ``u_fwd``
+                                                    155.5, y 26.9 to 96.3
 read selectors         below and left of the        ``wu_word`` x 96.3 to 143.9,        each placed with its recursion
 (``u_bm_store``)       inside corner                y 87.3 to 110.3, ``bw_word``
                                                     x 124.9 to 193.8, y 29.3 to 39.3
-``u_llr_unit``         east end of the bar, at the  x 160.6 to 234.4, y 4.2 to 20.7     as planned
+``u_llr_unit``         east end of the bar, at the  x 160.6 to 234.4, y 4.2 to 20.4     as planned
                        ``llr_*`` pins
 ``u_apb_if``           middle of the south edge,    x 78.6 to 127.8, y 1.5 to 5.5       as planned
                        at the ``apb_*`` pins
-``u_window_ctrl``      not placed by the plan       x 86.6 to 154.1, y 10.7 to 81.7     between the recursions
+``u_window_ctrl``      not placed by the plan       x 86.2 to 154.9, y 10.7 to 75.2     between the recursions
 =====================  ===========================  ==================================  ====================================
 
 Pins
@@ -743,22 +743,26 @@ clock tree target                          value
 =========================================  ==============================
 skew among the port registers              30 ps
 insertion delay, pin to register           about 300 ps planned; about
-                                           425 ps measured at SS (below)
+                                           430 ps measured at SS (below)
 =========================================  ==============================
 
 The insertion delay that the layouts reach is above the plan's. In the
-fourth layout's sign-off run (commit ``ee106bc``, ``runs/fourth_layout.rst``)
-the 77 port registers had a mean clock arrival of 424.9 ps at SS, and on its
-clock-tree database, with wires estimated from placement, the ungated flops
-came at a median of 489 ps (459 to 516), the clock-gate pins at 379 ps and
-the gated flops at 462 ps. The cause is the tree's structure: the trunk
-(about 100 ps), three or four levels down to the 101 clock gates, the gate,
-and two or three levels below it. With no delay buffers at all the gated
-flops still come at 434 ps, and the delay buffers only bring the ungated
-flops up to them. About 300 ps needs fewer levels on the way to the gates
-(the gates fed from the upper levels of the tree, a trunk of two larger
-buffers), not only larger buffers; BUFx16f as the tree's root and tree
-buffer is worth about 30 ps. The port budgets count from the measured mean
+sixth layout's sign-off run (``make signoff`` of commit ``97e4b9b``,
+``runs/sixth_layout.rst``) the 79 port registers had a mean clock arrival of
+428.0 ps at SS and 266.7 ps at FF. On its final database with the flow's
+extraction at SS (``make clock-latency``, ``runs/clock_latency.txt``), the
+6,969 gated flops came at a median of 460 ps (413 to 499), the 101
+clock-gate pins at 354 ps, the 416 ungated flops at 495 ps (432 to 529) and
+the branch-metric and forward-metric SRAMs at 414 to 448 ps. The gated
+flops set the latency that the tree builder balances to, and the cause is
+the tree's structure: the trunk (about 100 ps), three or four levels down to
+the 101 clock gates, the gate, and two or three levels below it. Earlier
+trials showed that with no delay buffers at all the gated flops still come at
+434 ps; the 29 delay buffers only bring the ungated flops up to the gated
+ones. About 300 ps needs fewer levels on the way to the gates (the gates fed
+from the upper levels of the tree, a trunk of two larger buffers), not only
+larger buffers; BUFx16f as the tree's root and tree buffer is worth about
+30 ps. The port budgets count from the measured mean
 arrival, so the longer insertion delay costs the block no port budget, but
 it widens the variation on every interface path and the gap between the two
 clocks behind the shift exception.

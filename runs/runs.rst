@@ -9,7 +9,7 @@ and FF together, and wires are estimated from placement or from the global
 route. Areas are the flow's cell areas with taps and macros. No run has
 reached the GDS before the second layout's third detailed route, whose
 sign-off run is in ``second_layout.rst``; the third layout's is in
-``signoff.rst``.
+``signoff.rst`` and the sixth layout's in ``sixth_layout.rst``.
 
 =============================  ==================  ==========  ========  =========  ========  =====  ==========
 run                            stage reached       WNS (ps)    TNS (ps)  hold (ps)  overflow  DRC    area (um2)
@@ -42,6 +42,7 @@ layout 6, clock tree           clock tree          +24.3       0         +14.2  
 layout 6, global route         detailed route      +22.3       0         +16.6      0         --     --
 layout 6, routed               ECO                 +1.0        0         +9.0       0         3      --
 layout 6, ECO                  routing ECO         +5.1        0         +9.0       0         3      --
+layout 6, sign-off             sign-off            +5.2        0         +8.9       0         0      --
 =============================  ==================  ==========  ========  =========  ========  =====  ==========
 
 Placement 1 ran on the RTL before the target terms were pipelined, and
@@ -129,3 +130,8 @@ uncertainty on the SRAMs' clock pins and on the scan hops across gates or
 units; its "routed" and "ECO" rows are the flow's extraction, read by the
 ECO before and after its one swap, with the detailed router's count of
 violations, which the routing ECO's detailed route then works on.
+The row "layout 6, sign-off" is ``make signoff`` of commit ``97e4b9b`` in
+the same clone (no layout stage ran again): SIGNOFF PASS with setup and hold
+as sign-off read them, hold at FF in ``func`` and ``shift``, and no marker
+in routing or DRC after the routing ECO. Its figures are in
+``runs/signoff.csv`` and ``sixth_layout.rst``.

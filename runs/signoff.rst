@@ -3,9 +3,10 @@ Sign-off of the third layout
 
 The sign-off runs of the third layout are recorded here: the one of
 ``make signoff`` from the clean checkout, before the setup ECO, one after
-that ECO, one after the second ECO, the runs after the routing ECO, whose
-figures are in ``runs/signoff.csv``, and the release bars on that last
-database.
+that ECO, one after the second ECO, the runs after the routing ECO, and the
+release bars on that last database. The figures that these runs wrote to
+``runs/signoff.csv`` are those of the third layout; the sign-off of the
+sixth layout (``sixth_layout.rst``) has since replaced them there.
 
 Before the ECO
 --------------

@@ -105,14 +105,120 @@ buffer went in; the detailed router, run on the whole design with the five
 nets of the flow's report keeping their wires, cleared the three markers in
 its first round (``FLW-1033``: 0 routing violations).
 
-What this run does not show yet
--------------------------------
+Sign-off
+--------
 
 ``make layout`` took 3 h 1 min from the clock tree on. The flow's final
 report of the ECO's result gives 215 mW of vectorless power and a worst
 static drop of 9.9 mV on VDD and 10.3 mV on VSS in its own analysis.
-``make signoff`` of this layout (the views, the sign-off command's checks and the own steps) has not been run. The
-figures above are the flow's extraction as the ECO read it, not sign-off's.
-Whether every hold endpoint has at least +5 ps in ``func`` and ``shift``
-as sign-off times them, the SRAM chains' power, and the insertion delay by
-sink group (``make clock-latency``) are read from that run.
+
+``make views`` and ``make views-commit`` in the same clone wrote the views
+of this database, which commit ``97e4b9b`` put into ``views/``, taking
+``rebuilt`` off ``signoff/pending``. ``make signoff NUM_CORES=14
+SIGNOFF_CORES=14`` of commit ``97e4b9b`` in the clone then ran from 06:22 to
+06:49 on 2026-12-23. No stage of the layout ran again, since no input of
+theirs had changed in content; it ran the views, ``signoff run
+signoff/tdmr_detector.toml -j 14 --record`` (signoff 1.6d, 26 minutes) and
+the project's own steps side by side. Timing, power and drop rest on the
+SRAMs' typical-only views, so those figures are estimates.
+
+Verdict::
+
+    SIGNOFF PASS tdmr_detector: 30 passed; not applicable: frozen, antenna, levels, record
+
+and ``10 passed, 0 failed`` for the own steps (views, the own checks of the
+final database, the scan shift on the final netlist, the loop-path report,
+the bad inputs of the layout, loop, ECO and routing-ECO checks, and the
+four-state check). The goal ``die_area_um2`` passed at 42,834 um2 (at most
+42,835), and ``rebuilt`` found each committed view equal to the one just
+built, the two Liberty views with no entry differing.
+
+===========================  ====================================================================
+item                         sign-off's figure
+===========================  ====================================================================
+setup, ``func``, SS          +5.2 ps, ``u_nbr_delay/ctx[7]`` to
+                             ``u_bmu/bit_position[1].lane[7].clamped_p4[5]``
+hold, FF, ``func``/``shift`` +8.9 ps in each, ``u_bmu/out_word[60]`` to ``wd_in[60]`` of
+                             branch-metric SRAM bank 1
+hold, SS, ``func``/``shift`` +25.2 ps, ``scan_in[1]`` to ``u_cfg_regs/g_term[2].term_q[6]/SI``
+port skew of ``clk``, SS     32.5 ps (at most 55.6) over the 79 port registers, mean 428.0 ps
+port skew of ``clk``, FF     21.2 ps, mean 266.7 ps
+clock slew, TT               56.2 ps at most (limit 60)
+data slew, SS                300.7 ps at most (limit 320)
+power (estimate)             81.15 mW on the bench's workload at TT, 33 mW of it the SRAMs'
+                             fixed estimates
+static drop                  0.61% on VDD (4.29 mV), 0.64% on VSS (4.45 mV)
+DRC                          no marker judged, 92 of 459 windows; 109,971 markers in 18 rules
+                             that stock blocks break too are not judged
+LVS, routing                 clean
+mutants, coverage            30 of 30 and 17 of 20 control caught; lines 99.6%, branches 99.1%
+planted faults               15 of 15 caught
+===========================  ====================================================================
+
+Against the third layout's signed-off run: hold at FF from +1.2 to +8.9 ps
+with no buffer added after detailed routing (the third needed 42 threshold
+swaps and left 1.2 ps at a scan input), setup from +6.4 to +5.2 ps with one
+swap, wire length from 685 to 656 mm, power from 81.5 to 81.2 mW.
+
+Every hold endpoint at FF has at least +8.9 ps in ``func`` and in
+``shift``, as sign-off times them with its own extraction, against the +5 ps
+aimed at.
+
+The SRAM chains' power, from the per-instance table of sign-off's power
+check (``power/instances.tsv``, the workload at TT): the 16 chain buffers
+take 0.116 mW, 0.14% of the block's 81.15 mW; the seven SRAM clock buffers
+behind them take 0.147 mW.
+
+Clock arrival by sink group
+---------------------------
+
+``make clock-latency`` on this database with the flow's extraction at SS
+(``runs/clock_latency.txt``), late arrival with OCV:
+
+=====================  =====  =====  ======  =====
+group                  sinks  min    median  max
+=====================  =====  =====  ======  =====
+ungated flops          416    432.4  494.7   528.8
+clock-gate pins        101    231.4  354.4   424.9
+gated flops            6,969  412.8  460.0   499.2
+SRAM clock pins        10     414.3  429.3   557.3
+=====================  =====  =====  ======  =====
+
+The gated flops, 94% of the sinks, set the latency that the tree builder
+balances the rest to: a clock gate sits 6 to 12 stages from the pin, and the
+gated flops come two or three stages below it. The ungated flops (11 to 16
+stages, with up to eight delay buffers) are brought up to the latest gated
+ones (499 ps) and pass them by up to 30 ps; the tree has 29 delay buffers in
+all. The branch-metric and forward-metric
+SRAMs come at 414 to 448 ps, on their targets; the neighbor-delay SRAM, on
+the nearest register leaf, at 557 ps. The stream port registers arrive at
+404 to 427 ps at SS (``make check-layout``), the 79 port registers at a mean
+of 428.0 ps in sign-off's clock check.
+
+Release bars
+------------
+
+``make release-run SIGNOFF_CORES=9`` in the same clone, with the figures of
+the run above in ``runs/signoff.csv``, ran ``signoff run
+signoff/tdmr_detector.toml -j 9 --release`` on the same database, GDS and
+netlists from 06:51 to 07:34 on 2026-12-23::
+
+    SIGNOFF PASS tdmr_detector: 31 passed; not applicable: frozen, antenna, levels
+
+``record`` passed its 17 items, every figure equal to ``runs/signoff.csv``,
+and ``faults`` its 20, the five release faults among them (the long own
+checks faulted on the final database: port-register clocks, SLVT share, loop
+paths, pins and the scan shift on the final netlist).
+
+Stages before the clock tree from an empty build folder
+-------------------------------------------------------
+
+The clone ran synthesis, the floorplan and placement at commit ``139a81c``.
+To see that a build from an empty folder gives the same, ``make place
+NUM_CORES=14`` ran in a fresh clone of ``97e4b9b`` with an empty build folder
+from 07:07 to 07:29: its ``1_synth.odb``, ``2_floorplan.odb`` and
+``3_place.odb`` equal the clone's byte for byte, and its synthesized netlist
+differs from the clone's only in the file paths of its ``src`` attributes,
+which name the build folder. The stages from the clock tree on ran at
+``e7a17d5`` with the inputs that they have at ``97e4b9b``; they were not run
+again from an empty folder.
