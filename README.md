@@ -7,8 +7,12 @@ values of both adjacent tracks into account. It takes two equalized samples a
 cycle and sends two 6-bit LLRs a cycle to the LDPC decoder, at 900 MHz on
 ASAP7, as one flat hard macro with seven SRAMs for an L-shaped slot.
 
-Release 1.0 is tagged `v1.0`. Its signed-off database is the sixth layout:
-`make signoff` of commit `97e4b9b` ended in SIGNOFF PASS (30 checks passed;
+Release 1.0 is commit `3e230eb`, tagged `v1.0`, with its release notes in
+[doc/release_notes.rst](doc/release_notes.rst). `make signoff` of that
+commit ended in SIGNOFF PASS with the figures below, and `signoff run
+--release` passed on the same database (31 checks passed). The signed-off
+database is the sixth layout, first signed off by `make signoff` of commit
+`97e4b9b`, which ended in SIGNOFF PASS (30 checks passed;
 frozen, antenna, levels and record had nothing to judge), the die-area goal
 among them, with the project's own checks and the hand-off views passing
 beside it ("10 passed, 0 failed"), and `signoff run --release` passed on the
@@ -21,8 +25,8 @@ runs again when its inputs' content changes, and none of theirs had. The
 ECO of `make eco` then swapped one cell's threshold voltage for setup, and
 the detailed router, run again on the whole design, cleared the three
 violations that the flow's router left. No buffer was added after detailed
-routing. The commits after `97e4b9b` change only records and documents,
-none of sign-off's inputs.
+routing. The commits after `97e4b9b` change only records, documents and
+report scripts, none of sign-off's inputs.
 
 ![Routed layout of the sixth layout, clock nets drawn](runs/layout.png)
 
