@@ -100,6 +100,25 @@ puts "\ngated flops by unit of their gate"
 dict for {unit members} $by_unit {
   summary "  $unit" $members
 }
+
+# Each gate's own flops, with the arrival at the gate's clock pin
+set gate_arrival [dict create]
+foreach member [dict get $groups "clock-gate pins"] {
+  dict set gate_arrival [lindex $member 0] [lindex $member 1]
+}
+set by_gate [dict create]
+foreach member [dict get $groups "gated flops"] {
+  dict lappend by_gate [lindex $member 4] $member
+}
+puts "\ngated flops by gate (gate's clock pin, then its flops)"
+puts [format "%-48s %8s %6s %8s %8s %8s" gate "gate pin" flops min median max]
+foreach gate [lsort [dict keys $by_gate]] {
+  set values [lsort -real [lmap member [dict get $by_gate $gate] {lindex $member 1}]]
+  set count [llength $values]
+  puts [format "  %-46s %8.1f %6d %8.1f %8.1f %8.1f" $gate [dict get $gate_arrival $gate] $count \
+    [lindex $values 0] [lindex $values [expr {$count / 2}]] [lindex $values end]]
+}
+
 set by_unit [dict create]
 foreach member [dict get $groups "ungated flops"] {
   regexp {^([^/]+)/} [lindex $member 0] -> unit

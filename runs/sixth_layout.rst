@@ -184,8 +184,11 @@ gated flops            6,969  412.8  460.0   499.2
 SRAM clock pins        10     414.3  429.3   557.3
 =====================  =====  =====  ======  =====
 
-The gated flops, 94% of the sinks, set the latency that the tree builder
-balances the rest to: a clock gate sits 6 to 12 stages from the pin, and the
+The report also lists each of the 101 gates with its clock pin and its
+flops: a gate's median flop comes 54 to 196 ps after the gate's pin (110 ps
+on average over the gates), the most below ``u_bmu/u_gate_p5`` with 672
+flops, whose pin is the earliest of all (231 ps). The gated flops, 94% of
+the sinks, set the latency that the tree builder balances the rest to: a clock gate sits 6 to 12 stages from the pin, and the
 gated flops come two or three stages below it. The ungated flops (11 to 16
 stages, with up to eight delay buffers) are brought up to the latest gated
 ones (499 ps) and pass them by up to 30 ps; the tree has 29 delay buffers in
