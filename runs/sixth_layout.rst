@@ -213,6 +213,21 @@ and ``faults`` its 20, the five release faults among them (the long own
 checks faulted on the final database: port-register clocks, SLVT share, loop
 paths, pins and the scan shift on the final netlist).
 
+The release commit
+------------------
+
+Commit ``3e230eb`` records the runs above and changes no input of sign-off.
+Pulled into the same clone, ``make signoff NUM_CORES=9 SIGNOFF_CORES=9`` of
+it ran from 07:35 to 08:13 on 2026-12-23 (no layout stage ran again) and
+ended as before: ``SIGNOFF PASS tdmr_detector: 30 passed; not applicable:
+frozen, antenna, levels, record``, "10 passed, 0 failed", and
+``runs/signoff.csv`` unchanged. ``make release-run SIGNOFF_CORES=9`` then
+ran on that database from 08:13 to 08:49::
+
+    SIGNOFF PASS tdmr_detector: 31 passed; not applicable: frozen, antenna, levels
+
+``make release-notes`` wrote ``doc/release_notes.rst`` from these two runs.
+
 Stages before the clock tree from an empty build folder
 -------------------------------------------------------
 
