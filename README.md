@@ -132,7 +132,7 @@ Yosys, Verilator, Icarus Verilog and Python 3.
 | `make four-state` | the four-state reset check in Icarus |
 | `make views-commit`, `make views-compare` | copy the release views into `views/`; compare the Liberty models with the block's own timing at SS and FF |
 | `make floorplan-report` | the placement picture and cell table by unit, and the branch-metric word's routed wires, of the final database |
-| `make clock-latency` | the clock arrival at SS by sink group (ungated flops, clock gates, gated flops by unit, SRAM clock pins) |
+| `make clock-latency` | the clock arrival at SS by sink group (ungated flops, clock gates, gated flops by unit and by gate, SRAM clock pins) |
 
 ## Layout of the repository
 
