@@ -238,5 +238,11 @@ from 07:07 to 07:29: its ``1_synth.odb``, ``2_floorplan.odb`` and
 ``3_place.odb`` equal the clone's byte for byte, and its synthesized netlist
 differs from the clone's only in the file paths of its ``src`` attributes,
 which name the build folder. The stages from the clock tree on ran at
-``e7a17d5`` with the inputs that they have at ``97e4b9b``; they were not run
-again from an empty folder.
+``e7a17d5`` with the inputs that they have at ``97e4b9b``. In the fresh clone,
+pulled to ``511a982``, ``make cts`` and then ``make route`` ran on from that
+placement (09:06 to 10:34 for the two stages up to global route): its
+``4_cts.odb`` equals the clone's byte for byte (its ``4_cts.sdc`` lists the
+SRAMs' two derate lines in another order), but its ``5_1_grt.odb`` differs
+(96,637,472 bytes against 96,637,460). The difference was not read, and the
+run was stopped in detailed routing, so no stage after the clock tree has
+been shown to repeat from an empty folder.

@@ -98,9 +98,10 @@ Open, and not failures of any check:
   the least margin of the three (+78.0 ps);
 - the layout of the release was built in a clone pulled forward from commit
   `139a81c`, with stages rerun by content. A fresh clone with an empty build
-  folder gave the same synthesis, floorplan and placement databases byte for
-  byte, but a build of the release commit from an empty build folder has not
-  been run past placement;
+  folder gave the same synthesis, floorplan, placement and clock-tree
+  databases byte for byte, but its global-route database differed by 12
+  bytes (not yet read), and a build from an empty build folder has not been
+  run past global route;
 - the DRC deck ran on 92 of the die's 459 windows, as sign-off draws them;
 - sign-off's RTL match rests on 20,000 random cycles for 5 of its 24,071
   compare points, not on a proof;
