@@ -147,7 +147,8 @@ Every crossing between the two clocks lies inside the block and is
 synchronised there, so the SoC needs no phase relation between them in
 ``func``. Their ratio matters in one place. The core holds its reset for 16
 ``clk`` cycles, about four ``pclk`` periods at the planned frequencies, so
-that ``apb_if`` always sees it. A much slower ``pclk`` could miss it.
+that ``apb_if`` always sees it. ``pclk`` must run at between one eighth of
+the ``clk`` frequency and the ``clk`` frequency.
 
 Port budgets
 ------------
@@ -304,10 +305,13 @@ address    register            access  fields
 Fields without a reset value reset to 0. A transfer to an unlisted address
 completes with ``apb_pslverr``, and a read of it returns 0. While ``BUSY`` is
 set, writes to every register other than ``CONTROL`` and ``STATUS`` are
-refused with ``apb_pslverr``. To reconfigure between sectors, software polls
-``STATUS`` until ``BUSY`` is 0 and then writes. A sector can open between the
-read and the write, so software checks ``apb_pslverr`` on every write and
-repeats a refused write once ``BUSY`` is 0 again.
+refused with ``apb_pslverr``. A sector runs with the configuration registers
+as they stand when it opens. To change the configuration for the following
+sectors as a whole, software clears ``RUN``, polls ``STATUS`` until ``BUSY`` is
+0, writes the registers, sets ``RUN``, and restarts both streams at a sector
+boundary with the next marker sent after ``RUN`` is set. With ``RUN`` set, a
+write is taken only while ``BUSY`` is 0, so a sector can open between two
+writes and run with the ones already made.
 
 If the sample stream stops in mid-sector, the sector stays open and ``BUSY``
 stays set. Clearing ``RUN`` ends it at its last complete window, and the

@@ -88,6 +88,11 @@ change nothing. A write whose bits ``[9:0]`` hold a value outside 1 to 512
 (0 or 513 to 1023) also completes with ``apb_pslverr`` and changes nothing
 to ``SECTOR_WINDOWS``; bits ``[31:10]`` are ignored. ``ACTIVE`` is set while any job of
 any window is still to run, so it falls after the last LLR has left.
+``BUSY`` falls in cycle ``P + 2 + BMU_DEPTH`` (``P + 7``) of the sector's last
+accepted pair, or two cycles after the write that clears ``RUN`` if that is
+later, and ``ACTIVE`` in the cycle after the last LLR pair. A configuration
+write that the core carries out in the cycle in which ``BUSY`` falls is taken
+and leaves the ended sector as it was.
 
 APB transfers
 -------------
@@ -112,8 +117,10 @@ phase between the two clocks and is not specified, so a requester or
 testbench must wait for ``apb_pready``. A write has taken effect in the core
 before ``apb_pready`` rises, and a read returns the value that the register
 held in the cycle in which the core carried it out. ``apb_pready`` is high
-only in the last cycle of a transfer, and ``apb_pslverr`` only together with
-it.
+only in the last cycle of a transfer, except after an APB reset: at the second
+``pclk`` edge after ``presetn`` falls it can still rise for one cycle with the
+answer to the transfer in flight. ``apb_pslverr`` is high only together with
+``apb_pready``.
 
 Where requests meet
 -------------------
@@ -252,9 +259,10 @@ while the logic behind it is in reset.
      - outcome
    * - core reset during an APB transfer
      - While ``apb_if`` sees the core in reset, it ends the transfer with
-       ``apb_pslverr`` and drops its request. A read that the core carried
-       out just before the reset may instead complete normally, and then
-       returns the value that the register held before the reset. After the
+       ``apb_pslverr`` and drops its request. An access that the core
+       carried out just before the reset may instead complete normally, and
+       a read then returns the value that the register held before the
+       reset. After the
        reset every register holds its reset value, however the transfer
        ended.
    * - APB transfer that starts while ``apb_if`` sees the core in reset
@@ -266,10 +274,11 @@ while the logic behind it is in reset.
        core acts only on a request that it has first seen low, so a request
        from before the reset is never carried out.
    * - APB reset during a transfer
-     - ``apb_if`` and its request are cleared, and ``apb_pready`` is low. The
-       access is carried out in full if the core has sampled the request,
-       and otherwise not at all. It is never carried out with other values,
-       because ``presetn`` does not clear the held address and data.
+     - ``apb_if`` and its request are cleared. The access is carried out in
+       full if the core has sampled the request, and otherwise not at all.
+       It is never carried out with other values, because ``presetn`` does
+       not clear the held address and data. The requester must drop the
+       transfer while ``presetn`` is low.
    * - APB transfer in the first cycle after the APB reset ends
      - Carried out normally. ``apb_if`` first waits until it has seen a late
        acknowledge fall, so the transfer may take more cycles than usual.
@@ -301,7 +310,8 @@ Outputs during and after reset
        reset.
      - Not affected.
    * - ``apb_pready``, ``apb_pslverr``
-     - A transfer in flight ends with both high for one cycle.
+     - A transfer in flight ends with both high for one cycle, or normally
+       if the core carried it out before its reset.
      - Low within three ``pclk`` cycles of ``presetn`` falling, and until the
        first transfer after the reset completes.
    * - ``apb_prdata``

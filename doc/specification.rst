@@ -242,8 +242,8 @@ cycles below are those in which SRAM reads are issued:
 * backward over ``n`` (not last): ``C_{n+1} + 65`` to ``C_{n+1} + 128``
 * backward over a last window ``n``: 64 cycles from ``max(C_n + 3, E_{n-1} + 1, X)``,
   where ``E_{n-1}`` is the last read of the backward over ``n - 1`` and ``X``
-  is the cycle in which the sector's end becomes known (an early start or a
-  cleared ``RUN``)
+  is ``P + 1`` of the pair that carries the early start, or the first cycle in
+  which ``RUN`` is 0, which is the cycle after the core carries out the write
 
 The forward metric of pair ``j`` is written two cycles after its
 branch-metric word, so the last forward write of window ``n`` is in
@@ -342,7 +342,8 @@ Clocks, resets and crossings
 ----------------------------
 
 ``clk`` (900 MHz) runs the whole core. ``pclk`` (250 MHz) runs ``apb_if``
-only, and is asynchronous to ``clk``. In the shift mode both run at 100 MHz
+only, and is asynchronous to ``clk``. ``pclk`` must run at between one eighth
+of the ``clk`` frequency and the ``clk`` frequency. In the shift mode both run at 100 MHz
 from one tester source.
 
 An APB access captures the address, write data and direction in registers
@@ -366,7 +367,9 @@ always sees it through its own synchroniser.
   core acts only on a request that it has first seen low, so a request from
   before the reset is never carried out.
 * APB reset alone: ``apb_if`` and its request are cleared and ``apb_pready``
-  is low from the second ``pclk`` edge after ``presetn`` falls. A request that
+  is low from the third ``pclk`` edge after ``presetn`` falls. At the second
+  edge it can still rise for one cycle with the answer to the transfer in
+  flight. A request that
   the core has already sampled is carried out there, and ``apb_if`` ignores
   its late acknowledge and waits for it to fall. It takes no access for six
   ``pclk`` cycles after its reset, which covers two synchronisers and a core

@@ -46,7 +46,7 @@ on the SRAMs' typical-only timing views, so they are estimates.
 | design review cases planted as faults | each caught | 15 of 15; 5 more at a release | sign-off `faults` |
 | mutants caught, all / control | 85% / 70% | 100% / 85% | sign-off `mutants`, [runs/mutants.rst](runs/mutants.rst) |
 | coverage, lines / branches | 90% / 90% | 99.6% / 99.1% | sign-off `coverage` |
-| cells at synthesis | plan 49,000, ceiling 98,000 | 83,428 | sign-off `size` |
+| cells at synthesis | requirements about 49,000; sign-off's size bar 147,000 (1.5 times 98,000) | 83,428 | sign-off `size` |
 | utilization of the L at the floorplan | 54% | 53.97% | `make floorplan` |
 | die area (bounding box) | at most 42,835 um2 | 42,834 um2 (261.792 x 163.620 um) | sign-off `goals` |
 | scan | 8 chains, balanced | 8 chains of 933 or 934 flops; 7,466 flops flushed in simulation of the final netlist | `make check-scan-final` in `make signoff` |
