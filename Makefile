@@ -356,16 +356,11 @@ clock-latency:
 	  LATENCY_CORNER=SS LATENCY_DB=$(FINAL_DB) LATENCY_SPEF=$(FINAL_SPEF) \
 	  $(RUN_OPENROAD) flow/clock_latency.tcl | grep -v '^\[WARNING'; } | tee $(FLOW_REPORTS)/clock_latency.txt
 
-# The loop report must reject the same database with a false path on one
-# loop register.
+# The loop report must reject the same database with each of its bad inputs
+# (tests/cases/loop_bad).
 loop-paths-test:
-	@mkdir -p $(FLOW_BUILD)/bad_loop
-	@if LOOP_EXTRA_SDC=tests/cases/loop_bad/false_path.sdc LOOP_DB=$(FINAL_DB) LOOP_SPEF=$(FINAL_SPEF) \
-	  $(RUN_OPENROAD) flow/loop_paths.tcl > $(FLOW_BUILD)/bad_loop/check.log 2>&1; then \
-	  echo "the loop report passed a false path on a loop register"; exit 1; fi
-	@grep -q -F -f tests/cases/loop_bad/expected.txt $(FLOW_BUILD)/bad_loop/check.log || \
-	  { echo "the loop report failed the bad input for another reason"; exit 1; }
-	@echo "the loop report rejected the false path"
+	OPENROAD=$(OPENROAD) THREADS=2 FLOW_HOME=$(FLOW_HOME) \
+	  tests/cases/loop_bad/run.sh $(FINAL_DB) $(FINAL_SPEF) $(FLOW_BUILD)/bad_loop
 
 # The hand-off views come first, since the sign-off run's rebuilt check reads
 # them and check-layout shares the SLVT report with them. The other steps

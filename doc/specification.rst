@@ -560,6 +560,14 @@ margin                                                         about 280
 This is a budget, not a measured figure. Once the first synthesis has run, it
 is replaced by the worst path of the state-metric group at SS with OCV.
 
+The backward recursion's first step over a window that is not a sector's last
+starts from the warm-up recursion's state register (``load_metrics``) and
+takes it through the same subtractors, compare and select as its own loop, so
+the paths from the warm-up's state-metric registers into the backward's have
+the same depth plus the wire between the two units. They start and end on
+state-metric registers, and form a fourth group beside the three loops, held
+to the same rule: it closes at SS with OCV, with no exception on it.
+
 Floorplan
 ---------
 
@@ -876,8 +884,11 @@ scan shift simulation               a pattern through each of the eight chains, 
                                     lengths
 four-state reset simulation         no control output (``llr_valid``, ``apb_pready``,
 (Icarus)                            ``apb_pslverr``) is unknown after reset
-state-metric loop report            every path from a state-metric register to a state-metric
-                                    register, as its own group, at SS with OCV
+state-metric path report            every path from a state-metric register to a state-metric
+                                    register, in a group of its own (each recursion, and the
+                                    warm-up into the backward), closes at SS with OCV; every
+                                    register pair joined in the netlist is timed against the
+                                    next edge, and no exception names a recursion
 SLVT share                          at most 35% of the cells of the final netlist
 floorplan and scan check            utilization of the L, keep-outs, pin sides, macro
                                     orientation, chains, routing layers
