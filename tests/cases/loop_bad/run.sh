@@ -12,22 +12,33 @@ flow_dir=$cases_dir/../../../flow
 openroad="${OPENROAD:-openroad} -no_init -no_splash -threads ${THREADS:-2} -exit"
 cases="false_path load_false_path load_multicycle load_hold_false_path load_through_buffer"
 
+# At most JOBS reports at once, since each holds the routed database and its
+# parasitics.
+jobs=${JOBS:-3}
+
 rm -rf "$out_dir"
 mkdir -p "$out_dir"
 for case in $cases; do
-  LOOP_EXTRA_SDC=$cases_dir/$case.sdc LOOP_DB=$db LOOP_SPEF=$spef \
-    $openroad "$flow_dir/loop_paths.tcl" > "$out_dir/$case.log" 2>&1 &
-  echo $! > "$out_dir/$case.pid"
+  while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
+    wait -n
+  done
+  {
+    LOOP_EXTRA_SDC=$cases_dir/$case.sdc LOOP_DB=$db LOOP_SPEF=$spef \
+      $openroad "$flow_dir/loop_paths.tcl" > "$out_dir/$case.log" 2>&1
+    echo $? > "$out_dir/$case.status"
+  } &
 done
+wait
 
 missed=0
 for case in $cases; do
-  if wait "$(cat "$out_dir/$case.pid")"; then
+  status=$(cat "$out_dir/$case.status" 2> /dev/null || echo none)
+  if [ "$status" = 0 ]; then
     echo "the loop report passed $case.sdc"
     missed=$((missed + 1))
     continue
   fi
-  if ! grep -q "loop checks failed$" "$out_dir/$case.log"; then
+  if [ "$status" != 1 ] || ! grep -q "loop checks failed$" "$out_dir/$case.log"; then
     echo "the loop report stopped on $case.sdc without its verdict, see $out_dir/$case.log"
     missed=$((missed + 1))
     continue
