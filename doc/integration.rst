@@ -13,7 +13,9 @@ The block is signed off. Unless a line names another run, the figures here
 come from ``make signoff`` of commit ``97e4b9b``, which ended in SIGNOFF PASS
 (``runs/sixth_layout.rst``), and from its final database. That run was made
 in the clone that had built the sixth layout; no stage of the layout ran
-again in it, since no input of theirs had changed in content.
+again in it, since no input of theirs had changed in content. ``make
+signoff`` of commit ``95de3ff`` built the same layout again from an empty
+build folder, and gave the same final netlist, views and sign-off figures.
 Figures that run did not record were measured with OpenSTA on that
 database, with sign-off's extracted parasitics and ``constraints/func.sdc``,
 one corner per session, and the text says so. The SRAMs have typical-only
@@ -454,8 +456,12 @@ The resolved constraints still name the reference registers chosen at SS
 with the SPEF, not the Liberty model.
 
 The loop-path report (every path from a state-metric register to a
-state-metric register, at SS with OCV) is ``runs/loop_paths.txt``, from the
-same run.
+state-metric register, at SS with OCV) is ``runs/loop_paths.txt``, from
+``make signoff`` of ``95de3ff``: the loops of the forward, warm-up and
+backward recursions at +217.1, +78.0 and +162.8 ps, and the paths from the
+warm-up recursion into the backward one, which it loads at the start of a
+window, at +65.5 ps. Each group's 3,872 register pairs are timed at the next
+edge, with no exception on them.
 
 Timing model against the block
 ------------------------------
@@ -524,8 +530,9 @@ None of these fails a check, but the SoC team should know them:
   path from the neighbor-delay unit's context register into a clamp register
   of the branch-metric unit. The placement was not changed for the worst
   paths: the recursions and the LLR unit sit up to about 120 um apart
-  (``runs/units.txt``), and the warm-up recursion's loop keeps the least
-  margin of the three loops (+78.0 ps at SS).
+  (``runs/units.txt``). Of the state-metric groups, the paths from the
+  warm-up recursion into the backward one keep the least margin (+65.5 ps
+  at SS), and the warm-up's own loop the next (+78.0 ps).
 - The DRC deck ran on 92 of the die's 459 windows, as sign-off draws them.
 - Sign-off's RTL match rests on 20,000 random cycles for 5 of its 24,071
   compare points, not on a proof.

@@ -246,3 +246,74 @@ SRAMs' two derate lines in another order), but its ``5_1_grt.odb`` differs
 (96,637,472 bytes against 96,637,460). The difference was not read, and the
 run was stopped in detailed routing, so no stage after the clock tree has
 been shown to repeat from an empty folder.
+
+The whole build from an empty folder, and the fourth state-metric group
+-----------------------------------------------------------------------
+
+A fresh clone of ``bb53d89`` in the same folder as the release clone, with
+an empty build folder, ran ``make layout`` on another machine of the same
+kind from 21:21 on 2026-12-23 to 02:11 on 2026-12-24. Synthesis, the
+floorplan, placement and the clock tree ran on 8 threads (21:21 to 22:31);
+global routing started on 8 threads, was stopped after 10 minutes and ran
+again from the clock-tree database on 14, as release 1.0's had, with the
+rest of the layout (22:43 to 02:11). Its logs give release 1.0's figures
+wherever this record has them:
+
+- clock tree: mean arrival 250.1 ps at FF, 994 leaf groups, 657 hops that
+  capture after they launch, 108 long-hop buffers, 1,948 hold buffers;
+- global route: no overflow, setup +22.3 ps on the estimate, hold repair
+  ending at +16.6 ps (RSZ-0064) at a scan input of the backward recursion,
+  +1.5% cell area, 56 min for the stage;
+- detailed route: 32,305, 5,296, 4,358, 195, 10 and 3 violations in six
+  passes, 1 h 37 min on 14 threads (2 h 39 min for release 1.0 on the
+  earlier machine), peak 36.5 GB;
+- ECO: one threshold swap, worst setup +5.1 ps and hold +9.0 ps on the
+  flow's extraction, no hold buffer, 0 routing violations after its
+  detailed route.
+
+``make views`` of ``f15a7c5`` wrote the final netlist with the SHA-256 that
+the release notes of 1.0 give, and LEF, both Liberty views, both resolved
+constraints and the SLVT report equal to those committed in ``views/`` byte
+for byte. The SPEF is one byte shorter than 1.0's and its date line names
+another day; the GDS has 1.0's size and another SHA-256, and its library and
+structure records carry the time they were written. Neither difference was
+read further.
+
+Commit ``f15a7c5`` adds to ``flow/loop_paths.tcl`` the group of the paths
+from the warm-up recursion's state-metric registers into the backward
+recursion's, which loads them at the start of a window that is not a
+sector's last, and holds every group to the 3,872 register pairs that the
+netlist joins and to no exception. Its view differed from the committed
+one, so the sign-off run would have failed ``rebuilt``; that ``make signoff``
+was stopped in its steps, the new view was committed (``95de3ff``), and
+``make signoff NUM_CORES=14 SIGNOFF_CORES=14`` of ``95de3ff``, pulled into
+the clone, ran from 02:24 to 02:48 on 2026-12-24 (no layout stage ran
+again)::
+
+    SIGNOFF PASS tdmr_detector: 30 passed; not applicable: frozen, antenna, levels, record
+
+with the project's steps "10 passed, 0 failed" and ``runs/signoff.csv``
+unchanged: setup +5.151 ps, hold +8.93 ps, 81.153 mW (estimates on the
+SRAMs' typical-only views).
+
+The loop report of that run (``runs/loop_paths.txt``), at SS with the flow's
+extraction: 15,488 register pairs joined in the netlist, 6 exceptions read
+and none on a state-metric path;
+
+=============================  ===========  =========================================
+group                          worst (ps)   worst path
+=============================  ===========  =========================================
+``loop_u_fwd``                 +217.1       ``metrics_q[33]`` to ``metrics_q[26]``
+``loop_u_warmup``              +78.0        ``metrics_q[44]`` to ``metrics_q[15]``
+``loop_u_bwd``                 +162.8       ``metrics_q[69]`` to ``metrics_q[19]``
+``load_u_warmup_u_bwd``        +65.5        ``u_warmup/metrics_q[13]`` to
+                                            ``u_bwd/metrics_q[76]``, 945 ps from the
+                                            launch flop's clock pin; the capture
+                                            flop's clock arrives 49 ps before the
+                                            launch flop's (415 and 464 ps)
+=============================  ===========  =========================================
+
+Its bad inputs (``make loop-paths-test``) were all rejected with their
+expected lines. The report as it stood at ``bb53d89``, run on the same
+database with ``tests/cases/loop_bad/load_false_path.sdc``, passed all three
+of its groups and exited 0.

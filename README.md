@@ -25,8 +25,20 @@ runs again when its inputs' content changes, and none of theirs had. The
 ECO of `make eco` then swapped one cell's threshold voltage for setup, and
 the detailed router, run again on the whole design, cleared the three
 violations that the flow's router left. No buffer was added after detailed
-routing. The commits after `97e4b9b` change only records, documents and
-report scripts, none of sign-off's inputs.
+routing. The commits after `97e4b9b` change records, documents, report
+scripts and `views/loop_paths.txt`, and no input of the layout.
+
+`make signoff` of commit `95de3ff` built the sixth layout again in a fresh
+clone from an empty build folder (the layout's stages ran at `bb53d89`, whose
+stage inputs are those of `95de3ff`) and ended in SIGNOFF PASS (30 checks
+passed; frozen, antenna, levels and record had nothing to judge) with the
+project's own steps passing ("10 passed, 0 failed"). Its final netlist, LEF, Liberty views,
+resolved constraints and SLVT report equal release 1.0's byte for byte, its
+SPEF differs only in its date line, and every figure in `runs/signoff.csv`
+is unchanged ([runs/sixth_layout.rst](runs/sixth_layout.rst)). Since 1.0 the
+loop-path report also holds the paths from the warm-up recursion's
+state-metric registers into the backward recursion's, which the backward
+recursion loads at the start of a window, as a fourth group.
 
 ![Routed layout of the sixth layout, clock nets drawn](runs/layout.png)
 
@@ -57,7 +69,7 @@ on the SRAMs' typical-only timing views, so they are estimates.
 | SLVT share of cells | at most 35% | 15.61% of the final netlist's logic cells | `make check-layout`, [views/slvt_share.txt](views/slvt_share.txt) |
 | global route overflow | 0 | 0 | [runs/sixth_layout.rst](runs/sixth_layout.rst) |
 | hold buffers | no target | 1,948 after the tree, 3,733 more at global route | [runs/sixth_layout.rst](runs/sixth_layout.rst) |
-| state-metric loops at SS (forward, warm-up, backward) | 0 ps, no exception | +217.1, +78.0, +162.8 ps, routed, flow | `make loop-paths`, [views/loop_paths.txt](views/loop_paths.txt) |
+| state-metric paths at SS: loops (forward, warm-up, backward); warm-up into backward | 0 ps, no exception | +217.1, +78.0, +162.8 ps; +65.5 ps; each group 3,872 register pairs timed at the next edge, no exception on a state-metric path; routed, flow, `make signoff` of `95de3ff` | `make loop-paths`, [views/loop_paths.txt](views/loop_paths.txt) |
 | detailed routing | no violation | none after the ECO's detailed route; the flow's router left 3 after six passes (2 h 39 min on 14 threads, peak 37.9 GB) | sign-off `routing` |
 | DRC | no marker | none judged (92 of 459 windows checked) | sign-off `drc` |
 | LVS | clean | clean | sign-off `lvs` |
@@ -94,14 +106,13 @@ Open, and not failures of any check:
 - setup at SS closes by 5.2 ps only after one threshold swap in the ECO; the
   floorplan and placement were not changed for the worst paths of the
   earlier layouts, which crossed units placed about 120 um apart
-  ([runs/units.txt](runs/units.txt)), and the warm-up recursion's loop keeps
-  the least margin of the three (+78.0 ps);
-- the layout of the release was built in a clone pulled forward from commit
-  `139a81c`, with stages rerun by content. A fresh clone with an empty build
-  folder gave the same synthesis, floorplan, placement and clock-tree
-  databases byte for byte, but its global-route database differed by 12
-  bytes (not yet read), and a build from an empty build folder has not been
-  run past global route;
+  ([runs/units.txt](runs/units.txt)); of the state-metric groups, the paths
+  from the warm-up recursion into the backward one keep the least margin
+  (+65.5 ps), and the warm-up's own loop the next (+78.0 ps);
+- the rebuild from an empty folder ran placement and the clock tree on 8
+  threads and the later stages on 14, as release 1.0 ran all of them; its
+  GDS has release 1.0's size but another SHA-256, and since GDS records carry
+  the time they were written, the rest of the difference was not read;
 - the DRC deck ran on 92 of the die's 459 windows, as sign-off draws them;
 - sign-off's RTL match rests on 20,000 random cycles for 5 of its 24,071
   compare points, not on a proof;
@@ -127,7 +138,7 @@ Yosys, Verilator, Icarus Verilog and Python 3.
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route` | the flow's stages, each saving its database |
 | `make layout` | the flow to GDS, the ECO (`make eco`), and the files that sign-off reads in `build/tdmr_detector/` |
 | `make eco` | the ECO on the routed database (`flow/eco.tcl`, `flow/eco_apply.tcl`): threshold swaps for setup, and of the SRAMs' own clock buffers for hold, then the flow's final report and GDS of the result, in the flow variant `eco` |
-| `make signoff` | `make layout`, then the hand-off views, and then side by side `signoff run` with `--record`, the own checks of the final database and netlist, the loop-path report, the ECO checks' bad inputs and the four-state check, each into its own log under `build/flow/signoff_steps/` (`flow/signoff_steps.sh`; about 4 hours on 14 threads from a clean checkout for the third layout, run with the steps one after another) |
+| `make signoff` | `make layout`, then the hand-off views, and then side by side `signoff run` with `--record`, the own checks of the final database and netlist, the loop-path report, the ECO checks' bad inputs and the four-state check, each into its own log under `build/flow/signoff_steps/` (`flow/signoff_steps.sh`; for the sixth layout from an empty build folder, 4 h 50 min for `make layout`, detailed routing 1 h 37 min of it on 14 threads, and 24 minutes for the views and the steps) |
 | `make release-run`, `make release-notes` | `signoff run --release` on the database that `make signoff` built; `doc/release_notes.rst` from `flow/release_notes.in.rst`, both runs' reports, the views' sizes and SHA-256, `signoff/pending` and the README's table and open items |
 | `make views` | the hand-off views in `build/views/`: GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC, and headed copies of the committed ones in `build/views/release/` |
 | `make four-state` | the four-state reset check in Icarus |
