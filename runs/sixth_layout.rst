@@ -133,27 +133,27 @@ four-state check). The goal ``die_area_um2`` passed at 42,834 um2 (at most
 42,835), and ``rebuilt`` found each committed view equal to the one just
 built, the two Liberty views with no entry differing.
 
-===========================  ====================================================================
-item                         sign-off's figure
-===========================  ====================================================================
-setup, ``func``, SS          +5.2 ps, ``u_nbr_delay/ctx[7]`` to
-                             ``u_bmu/bit_position[1].lane[7].clamped_p4[5]``
-hold, FF, ``func``/``shift`` +8.9 ps in each, ``u_bmu/out_word[60]`` to ``wd_in[60]`` of
-                             branch-metric SRAM bank 1
-hold, SS, ``func``/``shift`` +25.2 ps, ``scan_in[1]`` to ``u_cfg_regs/g_term[2].term_q[6]/SI``
-port skew of ``clk``, SS     32.5 ps (at most 55.6) over the 79 port registers, mean 428.0 ps
-port skew of ``clk``, FF     21.2 ps, mean 266.7 ps
-clock slew, TT               56.2 ps at most (limit 60)
-data slew, SS                300.7 ps at most (limit 320)
-power (estimate)             81.15 mW on the bench's workload at TT, 33 mW of it the SRAMs'
-                             fixed estimates
-static drop                  0.61% on VDD (4.29 mV), 0.64% on VSS (4.45 mV)
-DRC                          no marker judged, 92 of 459 windows; 109,971 markers in 18 rules
-                             that stock blocks break too are not judged
-LVS, routing                 clean
-mutants, coverage            30 of 30 and 17 of 20 control caught; lines 99.6%, branches 99.1%
-planted faults               15 of 15 caught
-===========================  ====================================================================
+=============================  ====================================================================
+item                           sign-off's figure
+=============================  ====================================================================
+setup, ``func``, SS            +5.2 ps, ``u_nbr_delay/ctx[7]`` to
+                               ``u_bmu/bit_position[1].lane[7].clamped_p4[5]``
+hold, FF, ``func``/``shift``   +8.9 ps in each, ``u_bmu/out_word[60]`` to ``wd_in[60]`` of
+                               branch-metric SRAM bank 1
+hold, SS, ``func``/``shift``   +25.2 ps, ``scan_in[1]`` to ``u_cfg_regs/g_term[2].term_q[6]/SI``
+port skew of ``clk``, SS       32.5 ps (at most 55.6) over the 79 port registers, mean 428.0 ps
+port skew of ``clk``, FF       21.2 ps, mean 266.7 ps
+clock slew, TT                 56.2 ps at most (limit 60)
+data slew, SS                  300.7 ps at most (limit 320)
+power (estimate)               81.15 mW on the bench's workload at TT, 33 mW of it the SRAMs'
+                               fixed estimates
+static drop                    0.61% on VDD (4.29 mV), 0.64% on VSS (4.45 mV)
+DRC                            no marker judged, 92 of 459 windows; 109,971 markers in 18 rules
+                               that stock blocks break too are not judged
+LVS, routing                   clean
+mutants, coverage              30 of 30 and 17 of 20 control caught; lines 99.6%, branches 99.1%
+planted faults                 15 of 15 caught
+=============================  ====================================================================
 
 Against the third layout's signed-off run: hold at FF from +1.2 to +8.9 ps
 with no buffer added after detailed routing (the third needed 42 threshold
