@@ -566,7 +566,11 @@ takes it through the same subtractors, compare and select as its own loop, so
 the paths from the warm-up's state-metric registers into the backward's have
 the same depth plus the wire between the two units. They start and end on
 state-metric registers, and form a fourth group beside the three loops, held
-to the same rule: it closes at SS with OCV, with no exception on it.
+to the same rule: it closes at SS with OCV, with no exception on it. In the
+sixth layout (``make signoff`` of ``95de3ff``, ``runs/loop_paths.txt``) the
+forward, warm-up and backward loops close at +217.1, +78.0 and +162.8 ps at
+SS with OCV, and the warm-up into the backward at +65.5 ps, the least of the
+four, over the wire between the two units.
 
 Floorplan
 ---------
