@@ -64,7 +64,8 @@
       "+test=config",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=apb_reset +core_period_ns=4.0"
+      "+test=apb_reset +core_period_ns=4.0",
+      "+test=core_reset +core_period_ns=0.5"
     ],
     "timescale": "1ns/1ps"
   },

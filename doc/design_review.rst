@@ -85,7 +85,8 @@ sign-off report.
        not clear the held address and data, and ``apb_if`` raises no new
        request before the acknowledge has fallen.
      - ``core_reset`` and ``apb_reset``: a reset at each phase of a write,
-       and an access in the first cycle after it ends
+       and an access in the first cycle after it ends; ``core_reset`` with
+       ``pclk`` at 3.6 and at 8 core cycles
    * - R7
      - Core reset, then ``NBR_OFFSET`` = 200 and a sector 100 cycles later.
        The first pairs took delay-line words written before the reset, stale

@@ -866,7 +866,8 @@ run                 stimulus
 ``config``          writes while ``BUSY`` and in a sector's first cycle, values out
                     of range, unlisted addresses, reset values read back
 ``core_reset``      core reset pulses at each phase of an APB write and in
-                    mid-traffic, an access in the first cycle after the reset ends
+                    mid-traffic, an access in the first cycle after the reset ends;
+                    with ``pclk`` at 3.6 and at 8 ``clk`` cycles
 ``apb_reset``       APB reset at each phase of a write and in mid-traffic, an access
                     in the first cycle after the reset ends
 ==================  ================================================================

@@ -46,3 +46,32 @@ Coverage of the same runs: 99.5% of lines (437 of 439) and 99.1% of branches
 (209 of 211). Not reached: the branch of ``apb_if`` that restarts its settle
 count when the requester abandons a captured access, and the ``test_mode``
 bypass of ``reset_sync``, which the bench never raises.
+
+A one-line fault outside the draw
+---------------------------------
+
+With the core reset no longer clearing ``armed`` in ``cfg_regs`` (line 73,
+``armed <= 1'b0;`` removed), every run of the bench still passed, with
+``pclk`` at 4.0 ns and ``clk`` at 1.111 ns or 4.0 ns. ``armed`` then keeps its
+value through a reset. It differs from a cleared ``armed`` only when it was
+set as the reset began, that is when the request was low just before it, and
+the request is high when the core leaves the reset. ``apb_if`` raises a
+request at most one ``pclk`` cycle after the last edge at which it still sees
+the core out of reset, and drops it one ``pclk`` cycle later, so the request
+has fallen at the core within about three ``pclk`` cycles and two core cycles
+of the reset. With ``pclk`` at 3.6 core cycles that is about 14 core cycles,
+before the core leaves a reset that its stretch holds for more than 16; with
+``pclk`` at one eighth of ``clk``, the slowest that the specification allows,
+it is up to about 26, and the request can still be high.
+
+The ``core_reset`` run therefore runs a second time with ``clk`` at 0.5 ns
+(``+test=core_reset +core_period_ns=0.5`` in ``design.json``). ``signoff run
+signoff/tdmr_detector.toml --only design,bench -j 6`` on a copy of the
+project with the fault, and with that run added, failed in that run alone,
+and the eleven others passed::
+
+    fail run/test=core_reset,core_period_ns=0.5: BENCH FAIL core_reset: 1-cycle core reset 15 cycles into a write of 001f5560 to 21c (pslverr 1): read 001f5560, reset value 00000010
+
+The same command on the unchanged RTL passed all twelve runs. The fault is
+planted as ``tests/cases/faults/armed_kept_through_core_reset.patch``, and
+``signoff run --only faults -j 4`` caught it by that run.

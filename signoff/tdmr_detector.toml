@@ -201,6 +201,13 @@ fails = "bench"
 patch = "tests/cases/faults/r13_last_job_at_completion.patch"
 fails = "bench"
 
+# A one-line fault from outside the review. Only the core_reset run with clk
+# at 0.5 ns shows it: there apb_if can still hold a request high when the core
+# leaves its reset.
+[[fault]]
+patch = "tests/cases/faults/armed_kept_through_core_reset.patch"
+fails = "bench"
+
 # Own layout checks, on the results of make signoff
 # Floorplan check on the placed database
 [[fault]]

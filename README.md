@@ -54,8 +54,8 @@ on the SRAMs' typical-only timing views, so they are estimates.
 |---|---|---|---|
 | throughput | 2 bits a cycle | 2.0 | bench `test=workload` in sign-off |
 | latency, gap-free | at most 280 cycles | 268 | bench `test=workload` in sign-off |
-| bench runs against the model | all pass | 11 of 11 | sign-off `bench` |
-| design review cases planted as faults | each caught | 15 of 15; 5 more at a release | sign-off `faults` |
+| bench runs against the model | all pass | 12 of 12 at `signoff run --only design,bench` of this commit; 11 of 11 at `make signoff` of `97e4b9b`, before the second `core_reset` run | sign-off `bench`, [runs/mutants.rst](runs/mutants.rst) |
+| design review cases and one more fault planted | each caught | 15 of 15 at `make signoff` of `97e4b9b`, 5 more at a release; the fault added since caught by `signoff run --only faults` of this commit | sign-off `faults`, [runs/mutants.rst](runs/mutants.rst) |
 | mutants caught, all / control | 85% / 70% | 100% / 85% | sign-off `mutants`, [runs/mutants.rst](runs/mutants.rst) |
 | coverage, lines / branches | 90% / 90% | 99.6% / 99.1% | sign-off `coverage` |
 | cells at synthesis | requirements about 49,000; sign-off's size bar 147,000 (1.5 times 98,000) | 83,428 | sign-off `size` |
@@ -80,9 +80,9 @@ on the SRAMs' typical-only timing views, so they are estimates.
 
 Closed: the specification and interface description, the review of the plan
 ([doc/design_review.rst](doc/design_review.rst)), the bit-exact model, every
-RTL unit at full size, the testbench with its eleven runs, mutants and
-coverage, the design review's cases planted as faults that the bench must
-catch, the four-state reset check, constraints for `func` and `shift`, RTL
+RTL unit at full size, the testbench with its twelve runs, mutants and
+coverage, the design review's cases and one more fault planted as faults
+that the bench must catch, the four-state reset check, constraints for `func` and `shift`, RTL
 freeze (see the specification), scan stitching with its shift simulation on
 the final netlist, the clock tree with the stream port registers within
 30 ps of each other and the SRAMs clocked through short chains from nearby
@@ -117,6 +117,10 @@ Open, and not failures of any check:
 - sign-off's RTL match rests on 20,000 random cycles for 5 of its 24,071
   compare points, not on a proof;
 - three control mutants survive the bench ([runs/mutants.rst](runs/mutants.rst));
+- the second `core_reset` run (`clk` at 0.5 ns, `pclk` at one eighth of it)
+  came after the last `make signoff`, so sign-off has run it on the RTL
+  (`--only design,bench` and `faults`) but not yet on the netlists, and its
+  mutants and coverage have run only in CI;
 - every timing, power and drop figure rests on the SRAMs' typical-only
   views, so they are estimates;
 - the Liberty models' setup, hold and insertion figures carry no OCV, and
