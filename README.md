@@ -54,8 +54,8 @@ on the SRAMs' typical-only timing views, so they are estimates.
 |---|---|---|---|
 | throughput | 2 bits a cycle | 2.0 | bench `test=workload` in sign-off |
 | latency, gap-free | at most 280 cycles | 268 | bench `test=workload` in sign-off |
-| bench runs against the model | all pass | 12 of 12 at `signoff run --only design,bench` of this commit; 11 of 11 at `make signoff` of `97e4b9b`, before the second `core_reset` run | sign-off `bench`, [runs/mutants.rst](runs/mutants.rst) |
-| design review cases and one more fault planted | each caught | 15 of 15 at `make signoff` of `97e4b9b`, 5 more at a release; the fault added since caught by `signoff run --only faults` of this commit | sign-off `faults`, [runs/mutants.rst](runs/mutants.rst) |
+| bench runs against the model | all pass | 12 of 12 at `signoff run --only design,bench` of `52d2c70`; 11 of 11 at `make signoff` of `97e4b9b`, before the second `core_reset` run | sign-off `bench`, [runs/mutants.rst](runs/mutants.rst) |
+| design review cases and one more fault planted | each caught | 15 of 15 at `make signoff` of `97e4b9b`, 5 more at a release; the fault added since caught by `signoff run --only faults` of `52d2c70` | sign-off `faults`, [runs/mutants.rst](runs/mutants.rst) |
 | mutants caught, all / control | 85% / 70% | 100% / 85% | sign-off `mutants`, [runs/mutants.rst](runs/mutants.rst) |
 | coverage, lines / branches | 90% / 90% | 99.6% / 99.1% | sign-off `coverage` |
 | cells at synthesis | requirements about 49,000; sign-off's size bar 147,000 (1.5 times 98,000) | 83,428 | sign-off `size` |
