@@ -75,3 +75,7 @@ and the eleven others passed::
 The same command on the unchanged RTL passed all twelve runs. The fault is
 planted as ``tests/cases/faults/armed_kept_through_core_reset.patch``, and
 ``signoff run --only faults -j 4`` caught it by that run.
+
+``make signoff`` of ``6667a7f`` then ran the twelve runs on both netlists
+(``gatesim``, 24 items passed) and caught all 16 planted faults, this one
+among them (``runs/sixth_layout.rst``).

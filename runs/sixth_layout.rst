@@ -317,3 +317,31 @@ Its bad inputs (``make loop-paths-test``) were all rejected with their
 expected lines. The report as it stood at ``bb53d89``, run on the same
 database with ``tests/cases/loop_bad/load_false_path.sdc``, passed all three
 of its groups and exited 0.
+
+The bench's twelfth run, on a third build from an empty folder
+--------------------------------------------------------------
+
+A fresh clone of ``c3ef1a7`` with an empty build folder ran ``make layout
+NUM_CORES=14`` on another machine of the same kind from 06:30 to 09:14 on
+2026-12-25, every stage on 14 threads: synthesis 4 min, placement 5 min, the
+clock tree 17 min, global route 33 min, detailed route 64 min (peak
+37,683 MB), the flow's finish and the ECO 40 min. Its ECO's detailed route
+left 0 violations. Pulled into the clone, ``make signoff NUM_CORES=14
+SIGNOFF_CORES=14`` of ``6667a7f``, whose stage inputs are those of
+``c3ef1a7`` and whose bench has the second ``core_reset`` run (``clk`` at
+0.5 ns), ran from 09:14 to 09:40 (no layout stage ran again)::
+
+    SIGNOFF PASS tdmr_detector: 30 passed; not applicable: frozen, antenna, levels, record
+
+- ``bench`` passed its 12 runs, ``gatesim`` the 12 runs on both netlists
+  (24 items), and ``faults`` its 16 faults, the new
+  ``armed_kept_through_core_reset`` among them;
+- mutants 30 of 30 and 17 of 20 in control logic, coverage 99.6% of lines
+  and 99.1% of branches, as before;
+- the project's steps "10 passed, 0 failed", and ``runs/signoff.csv``
+  unchanged: setup +5.151 ps, hold +8.93 ps, 81.153 mW (estimates on the
+  SRAMs' typical-only views);
+- the final netlist has release 1.0's SHA-256, ``rebuilt`` passed (the
+  committed views, the loop report among them, equal the built ones), the
+  SPEF is 3 bytes shorter than 1.0's and the GDS has 1.0's size and another
+  SHA-256; neither difference was read further.

@@ -40,6 +40,14 @@ loop-path report also holds the paths from the warm-up recursion's
 state-metric registers into the backward recursion's, which the backward
 recursion loads at the start of a window, as a fourth group.
 
+`make signoff` of commit `6667a7f`, whose bench runs `core_reset` a second
+time with `clk` at 0.5 ns (so `pclk` at one eighth of `clk`), built the
+layout a third time from an empty build folder, all stages on 14 threads,
+and ended in SIGNOFF PASS (30 checks passed; frozen, antenna, levels and
+record had nothing to judge) with the project's steps passing ("10 passed,
+0 failed"), release 1.0's netlist and every figure in `runs/signoff.csv`
+unchanged ([runs/sixth_layout.rst](runs/sixth_layout.rst)).
+
 ![Routed layout of the sixth layout, clock nets drawn](runs/layout.png)
 
 ## Targets and results
@@ -54,8 +62,8 @@ on the SRAMs' typical-only timing views, so they are estimates.
 |---|---|---|---|
 | throughput | 2 bits a cycle | 2.0 | bench `test=workload` in sign-off |
 | latency, gap-free | at most 280 cycles | 268 | bench `test=workload` in sign-off |
-| bench runs against the model | all pass | 12 of 12 at `signoff run --only design,bench` of `52d2c70`; 11 of 11 at `make signoff` of `97e4b9b`, before the second `core_reset` run | sign-off `bench`, [runs/mutants.rst](runs/mutants.rst) |
-| design review cases and one more fault planted | each caught | 15 of 15 at `make signoff` of `97e4b9b`, 5 more at a release; the fault added since caught by `signoff run --only faults` of `52d2c70` | sign-off `faults`, [runs/mutants.rst](runs/mutants.rst) |
+| bench runs against the model | all pass | 12 of 12, and on both netlists, at `make signoff` of `6667a7f`; 11 of 11 at `97e4b9b`, before the second `core_reset` run | sign-off `bench` and `gatesim`, [runs/sixth_layout.rst](runs/sixth_layout.rst) |
+| design review cases and one more fault planted | each caught | 16 of 16 at `make signoff` of `6667a7f`, 5 more at a release | sign-off `faults`, [runs/mutants.rst](runs/mutants.rst) |
 | mutants caught, all / control | 85% / 70% | 100% / 85% | sign-off `mutants`, [runs/mutants.rst](runs/mutants.rst) |
 | coverage, lines / branches | 90% / 90% | 99.6% / 99.1% | sign-off `coverage` |
 | cells at synthesis | requirements about 49,000; sign-off's size bar 147,000 (1.5 times 98,000) | 83,428 | sign-off `size` |
@@ -109,18 +117,15 @@ Open, and not failures of any check:
   ([runs/units.txt](runs/units.txt)); of the state-metric groups, the paths
   from the warm-up recursion into the backward one keep the least margin
   (+65.5 ps), and the warm-up's own loop the next (+78.0 ps);
-- the rebuild from an empty folder ran placement and the clock tree on 8
-  threads and the later stages on 14, as release 1.0 ran all of them; its
-  GDS has release 1.0's size but another SHA-256, and since GDS records carry
-  the time they were written, the rest of the difference was not read;
+- the two rebuilds from an empty folder (the first with placement and the
+  clock tree on 8 threads, the second with every stage on 14, as release 1.0
+  ran them) give GDS files of release 1.0's size but another SHA-256, and
+  since GDS records carry the time they were written, the rest of the
+  difference was not read;
 - the DRC deck ran on 92 of the die's 459 windows, as sign-off draws them;
 - sign-off's RTL match rests on 20,000 random cycles for 5 of its 24,071
   compare points, not on a proof;
 - three control mutants survive the bench ([runs/mutants.rst](runs/mutants.rst));
-- the second `core_reset` run (`clk` at 0.5 ns, `pclk` at one eighth of it)
-  came after the last `make signoff`, so sign-off has run it on the RTL
-  (`--only design,bench` and `faults`) but not yet on the netlists, and its
-  mutants and coverage have run only in CI;
 - every timing, power and drop figure rests on the SRAMs' typical-only
   views, so they are estimates;
 - the Liberty models' setup, hold and insertion figures carry no OCV, and
@@ -142,7 +147,7 @@ Yosys, Verilator, Icarus Verilog and Python 3.
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route` | the flow's stages, each saving its database |
 | `make layout` | the flow to GDS, the ECO (`make eco`), and the files that sign-off reads in `build/tdmr_detector/` |
 | `make eco` | the ECO on the routed database (`flow/eco.tcl`, `flow/eco_apply.tcl`): threshold swaps for setup, and of the SRAMs' own clock buffers for hold, then the flow's final report and GDS of the result, in the flow variant `eco` |
-| `make signoff` | `make layout`, then the hand-off views, and then side by side `signoff run` with `--record`, the own checks of the final database and netlist, the loop-path report, the ECO checks' bad inputs and the four-state check, each into its own log under `build/flow/signoff_steps/` (`flow/signoff_steps.sh`; for the sixth layout from an empty build folder, 4 h 50 min for `make layout`, detailed routing 1 h 37 min of it on 14 threads, and 24 minutes for the views and the steps) |
+| `make signoff` | `make layout`, then the hand-off views, and then side by side `signoff run` with `--record`, the own checks of the final database and netlist, the loop-path report, the ECO checks' bad inputs and the four-state check, each into its own log under `build/flow/signoff_steps/` (`flow/signoff_steps.sh`; for the sixth layout from an empty build folder, 4 h 50 min for `make layout` with detailed routing 1 h 37 min of it on 14 threads, or 2 h 44 min with 64 min of detailed routing on another machine of the same kind, and 24 to 26 minutes for the views and the steps) |
 | `make release-run`, `make release-notes` | `signoff run --release` on the database that `make signoff` built; `doc/release_notes.rst` from `flow/release_notes.in.rst`, both runs' reports, the views' sizes and SHA-256, `signoff/pending` and the README's table and open items |
 | `make views` | the hand-off views in `build/views/`: GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC, and headed copies of the committed ones in `build/views/release/` |
 | `make four-state` | the four-state reset check in Icarus |
